@@ -1,0 +1,481 @@
+.. ===========================================================================
+.. interface.rst    Guiyang-STB ports, fields and registers
+.. ===========================================================================
+
+==========================================
+Guiyang-STB interface
+==========================================
+
+1  Overview
+===========
+
+Guiyang-STB is the stop and OCO trigger book of the broker gateway. It takes
+market updates and trigger commands, and releases child orders. Every
+external interface except AHB-Lite is a valid/ready stream on ``clk``. A
+transfer happens on a rising edge of ``clk`` where valid and ready are both
+1. A source must hold valid and data stable until the transfer. Every ready
+output comes straight from a flip-flop.
+
+Prices are 20-bit unsigned ticks. Quantities and client handles are 24 bits.
+OCO groups are 10 bits and placement sequences 38 bits. Instrument ``i``
+(8 bits) belongs to shard ``i[7:6]`` and uses row ``i[5:0]`` in that shard.
+Reserved fields are ignored on input and driven 0 on output.
+
+2  Top-level ports
+==================
+
+The ports of ``stb_top`` are listed in the following table.
+
+==============  =====  =========  ==========================================
+Port            Dir    Width      Description
+==============  =====  =========  ==========================================
+clk             in     1          Core clock, 1,176 ps
+rst_n           in     1          Core reset, active low, asynchronous
+hclk            in     1          AHB clock, 2,500 ps
+hresetn         in     1          AHB reset, active low, asynchronous
+md_valid        in     1          Market update valid
+md_ready        out    1          Market update ready
+md_data         in     128        Market update, section 3
+cmd_valid       in     1          Command valid
+cmd_ready       out    1          Command ready
+cmd_data        in     128        Command, section 4
+rsp_valid       out    1          Response valid
+rsp_ready       in     1          Response ready
+rsp_data        out    64         Response, section 5
+ord_valid       out    1          Child order valid
+ord_ready       in     1          Child order ready
+ord_data        out    128        Child order, section 6
+hsel            in     1          AHB-Lite slave select
+haddr           in     32         AHB-Lite address
+htrans          in     2          AHB-Lite transfer type
+hwrite          in     1          AHB-Lite write
+hsize           in     3          AHB-Lite size (only word transfers)
+hburst          in     3          AHB-Lite burst (ignored)
+hprot           in     4          AHB-Lite protection (ignored)
+hmastlock       in     1          AHB-Lite lock (ignored)
+hwdata          in     32         AHB-Lite write data
+hready          in     1          AHB-Lite ready in
+hrdata          out    32         AHB-Lite read data
+hreadyout       out    1          AHB-Lite ready out
+hresp           out    1          AHB-Lite response (0 OKAY, 1 ERROR)
+scan_en         in     1          Scan shift enable
+test_mode       in     1          Test mode
+scan_in         in     48         Scan chain inputs
+scan_out        out    48         Scan chain outputs
+==============  =====  =========  ==========================================
+
+Scan chains 0 to 7 belong to ``u_shard0``, 8 to 15 to ``u_shard1``, 16 to 23
+to ``u_shard2``, 24 to 31 to ``u_shard3``, 32 to 39 to ``u_link`` and 40 to 47
+to the top's own logic. In the RTL every scan output is 0.
+
+3  Market updates
+=================
+
+A market update names one instrument. A top-of-book update carries the best
+bid and best ask, each with its own valid bit. A last-trade update carries
+the trade price. The fields of ``md_data`` are given in the following table.
+
+==========  ======  ========================================================
+Bits        Name    Description
+==========  ======  ========================================================
+[7:0]       instr   Instrument
+[8]         kind    0 top of book, 1 last trade
+[9]         pv_a    Top of book: bid present. Last trade: trade present
+[10]        pv_b    Top of book: ask present. Last trade: ignored
+[30:11]     px_a    Top of book: best bid. Last trade: trade price
+[50:31]     px_b    Top of book: best ask. Last trade: ignored
+[127:51]    --      Reserved
+==========  ======  ========================================================
+
+Each update gives a reference price for each side of its instrument.
+
+=========================  ==========================  =====================
+Side                       Reference price             Present when
+=========================  ==========================  =====================
+Buy stops, top of book     best ask (px_b)             pv_b = 1
+Sell stops, top of book    best bid (px_a)             pv_a = 1
+Buy stops, last trade      trade price (px_a)          pv_a = 1
+Sell stops, last trade     trade price (px_a)          pv_a = 1
+=========================  ==========================  =====================
+
+A buy stop fires when its side's reference is present and at or above the
+stop price. A sell stop fires when its side's reference is present and at
+or below the stop price. A side whose reference is absent fires nothing, so
+a withdrawn bid never fires the sell stops. Every update is accepted, even
+one that fires nothing. Updates of one instrument are applied in acceptance
+order. A placement never fires on its own; it can fire on the first update
+of its instrument accepted after the placement's response.
+
+4  Commands
+===========
+
+The fields of ``cmd_data`` are given in the following table. Fields that an
+opcode does not use are ignored.
+
+==========  ========  ======================================================
+Bits        Name      Description
+==========  ========  ======================================================
+[3:0]       opcode    1 PLACE, 2 CANCEL, 3 CLOSE; other values are rejected
+[11:4]      instr     Instrument (PLACE, CANCEL)
+[12]        side      0 buy, 1 sell (PLACE, CANCEL)
+[13]        type      0 stop (market child), 1 stop-limit (limit child)
+[33:14]     stop      Stop price (PLACE)
+[53:34]     limit     Limit price (PLACE, stop-limit only)
+[77:54]     qty       Quantity (PLACE)
+[101:78]    handle    Client handle (every opcode)
+[102]       oco       1 for an OCO leg (PLACE)
+[112:103]   group     OCO group (PLACE with oco = 1, CLOSE)
+[113]       leg       OCO leg, 0 or 1 (PLACE with oco = 1)
+[114]       flag      Double-trigger flag (PLACE); ignored by the base revision
+[123:115]   index     Store index from the ACCEPTED response (CANCEL)
+[127:124]   --        Reserved
+==========  ========  ======================================================
+
+Every command gets exactly one final response (section 5), and OCO legs can
+get one OCO_CANCELLED response later.
+
+PLACE
+  The top stamps the next placement sequence on the command and routes it to
+  the instrument's shard. The shard inserts the trigger into the row of its
+  side in stop-price order and allocates a store entry, then answers
+  ACCEPTED with the store index. A full row (SLOTS triggers) gives REJECTED
+  with reason ROW_FULL, and a full store (512 triggers) reason STORE_FULL.
+  Once the sequence counter has reached 2^38 - 1, every placement is
+  rejected with reason SEQ_SATURATED until the next core reset, so at most
+  2^38 - 1 placements are stamped between two core resets. A placement
+  rejected with SEQ_SATURATED or BAD_COMMAND uses no sequence number. One
+  rejected by its shard has used one.
+
+CANCEL
+  Removes the trigger of that instrument and side whose store index is
+  ``index`` and whose store entry holds ``handle``. The answer is CANCELLED,
+  or NOT_FOUND when no such trigger is in the row (it has fired, was
+  cancelled, or the index now holds another client's trigger). The client
+  handle must be unique to one placement among all triggers that can still
+  be in the book or owe a response. A cancelled OCO leg does not end its
+  group (section 7).
+
+CLOSE
+  Ends OCO group ``group``. The link cancels every leg of the group that
+  is still resting, waits for each cancel's answer, frees the group and
+  answers GROUP_CLOSED. A client sends CLOSE only after it has had the
+  ACCEPTED or REJECTED response of every placement that named the group.
+
+Requests that meet on one resource resolve as follows.
+
+* Two commands on the same instrument take effect in acceptance order.
+* Between a command and an update of the same instrument the order is free,
+  and the response tells which came first. CANCELLED means the trigger was
+  removed before any update fired it. NOT_FOUND means it had fired or was
+  gone. An update accepted after a placement's ACCEPTED response left the
+  block is applied after the placement.
+* A CANCEL that names an index reused by another placement answers
+  NOT_FOUND, because the handle in the store entry differs.
+
+5  Responses
+============
+
+The fields of ``rsp_data`` are given in the following table.
+
+==========  ========  ======================================================
+Bits        Name      Description
+==========  ========  ======================================================
+[3:0]       code      Response code, next table
+[27:4]      handle    Client handle of the command or trigger
+[36:28]     index     Store index (ACCEPTED, CANCELLED, OCO_CANCELLED)
+[44:37]     instr     Instrument (every code but GROUP_CLOSED)
+[45]        side      Side (every code but GROUP_CLOSED)
+[49:46]     reason    Reject reason (REJECTED)
+[59:50]     group     OCO group (OCO legs and GROUP_CLOSED)
+[63:60]     --        Reserved
+==========  ========  ======================================================
+
+The response codes and reject reasons are listed below.
+
+=====  ===============  ====================================================
+Code   Name             Meaning
+=====  ===============  ====================================================
+1      ACCEPTED         Placement rests in the book
+2      REJECTED         Placement or command refused, see reason
+3      CANCELLED        Client cancel removed the trigger
+4      NOT_FOUND        Client cancel found no matching trigger
+5      OCO_CANCELLED    The other leg of the group released, so this leg was
+                        removed from its row or its fire was suppressed
+6      GROUP_CLOSED     CLOSE finished, the group is free
+=====  ===============  ====================================================
+
+======  ===============  ===================================================
+Reason  Name             Meaning
+======  ===============  ===================================================
+1       ROW_FULL         The side's row holds SLOTS triggers
+2       STORE_FULL       The shard's 512 store entries are in use
+3       SEQ_SATURATED    The sequence counter has reached 2^38 - 1
+4       BAD_COMMAND      Unknown opcode
+======  ===============  ===================================================
+
+Responses from different shards and the link are merged round-robin, so the
+order between responses to different instruments is free. Responses of one
+instrument leave in the order of their commands, and the ACCEPTED response of
+a trigger always leaves before its OCO_CANCELLED response.
+
+6  Child orders
+===============
+
+Each fired trigger that is not suppressed gives one child order. The fields
+of ``ord_data`` are given in the following table.
+
+==========  ========  ======================================================
+Bits        Name      Description
+==========  ========  ======================================================
+[23:0]      handle    Client handle
+[31:24]     instr     Instrument
+[32]        side      0 buy, 1 sell
+[33]        type      0 market (from a stop), 1 limit (from a stop-limit)
+[53:34]     limit     Limit price (0 for a market order)
+[77:54]     qty       Quantity
+[115:78]    seq       Placement sequence
+[126:116]   trig      Trigger id: shard (2 bits) and store index (9 bits)
+[127]       --        Reserved
+==========  ========  ======================================================
+
+The fires of one update leave in ascending placement sequence. A fire of an
+earlier update of the same shard leaves before a fire of a later one. Across
+shards the link admits the oldest waiting fire first, so the order is by
+sequence among fires waiting at the same time, and otherwise free. The block
+releases at most one child order a cycle and sustains one a cycle while
+``ord_ready`` is 1 and fires are waiting, whatever commands and cancels are
+in flight.
+
+7  OCO groups
+=============
+
+An OCO group holds two legs, 0 and 1, placed as ordinary triggers with
+``oco = 1``. The link keeps the group's state. The group is free after
+reset. The first leg's arm makes it ARMED. The first fire of either leg
+releases the group and gives a child order. From then on the group is
+RELEASED: a fire of the other leg is suppressed, and a resting other leg,
+or one placed later, is cancelled. Each suppressed or cancelled leg gets
+one OCO_CANCELLED response. Cancelling a leg by CANCEL, or a rejected
+placement, does not end or free the group, so a replaced leg stays bound
+to the group's released state. Only CLOSE frees a group, after every cancel
+that the link sent for the group has been answered. No group ever releases
+two child orders between two CLOSEs.
+
+8  Registers
+============
+
+The AHB-Lite slave accepts word transfers (hsize = 2). Other sizes, and
+addresses not listed below, end with a two-cycle ERROR response. Addresses
+are ``haddr[7:0]``; the upper bits are ignored. The registers are listed in
+the following table. All but ID are core registers.
+
+=======  ===========  ======  ==============================================
+Offset   Name         Access  Description
+=======  ===========  ======  ==============================================
+0x00     ID           RO      0x5354_4201
+0x04     CTRL         RW      [0] enable, reset 1. At 0, md_ready and
+                              cmd_ready are held at 0
+0x08     STATUS       RO      [0] sweep done, [1] sequence saturated
+0x0C     SEQ_LO       RW      Sequence counter bits [31:0]. A write loads
+                              the counter with {SEQ_HI staging, wdata}
+0x10     SEQ_HI       RW      Read: counter bits [37:32]. Write: staging
+                              for the next SEQ_LO write
+0x20     S0_UPDATES   RO      Updates accepted for shard 0
+0x24     S0_FIRES     RO      Child orders sent from shard 0
+0x28     S0_OCO       RO      OCO_CANCELLED responses for shard 0
+0x2C     S0_REJECTS   RO      REJECTED responses for shard 0
+0x30     S1_...       RO      Shard 1, as 0x20 to 0x2C
+0x40     S2_...       RO      Shard 2
+0x50     S3_...       RO      Shard 3
+=======  ===========  ======  ==============================================
+
+Counters are 32 bits and wrap. Core reset clears the counters, CTRL and the
+sequence counter. An access to a core register while the core is in reset
+or in its sweep, or one that is waiting for the core when the core enters
+reset, ends with a two-cycle ERROR response and has no effect. A write and
+a core event that change the same counter on one edge give the written
+value.
+
+9  Resets and sweep
+===================
+
+``rst_n`` and ``hresetn`` are each at least 8 cycles of their own clock.
+``rst_n`` resets the core domain only and ``hresetn`` the AHB bus half only.
+While ``rst_n`` is low and during the sweep that follows it, md_ready and
+cmd_ready are 0, ord_valid and rsp_valid are 0, and no transfer is accepted.
+The sweep clears the shards' rows (64 cycles) and the link's OCO groups (256
+cycles). md_ready and cmd_ready rise at most 300 cycles after rst_n rises.
+Triggers, groups and queued child orders are lost in a core reset.
+
+An AHB reset ends any access in progress on the bus side. A write cut by
+hresetn takes effect completely, with its own address and data, or not at
+all. After hresetn rises the slave starts with hreadyout = 1.
+
+10  Partition ports
+===================
+
+Partition ports are driven and captured by flip-flops. Flow control between
+levels uses credits: a receiver returns one credit (a one-cycle pulse on
+``*_credit``) for each entry it frees, and the sender starts with the
+receiver's depth after reset. The top carries every bus between partitions
+through one pipeline stage, credits included.
+
+The ports of ``stb_shard`` are listed in the following table.
+
+==============  =====  =======  ============================================
+Port            Dir    Width    Description
+==============  =====  =======  ============================================
+clk             in     1        Core clock
+rst_n           in     1        Synchronous reset, active low
+upd_valid       in     1        Update for this shard
+upd_data        in     49       Update, next tables
+upd_credit      out    1        Update credit (depth 8)
+cmd_valid       in     1        Command for this shard
+cmd_data        in     149      Command, next tables
+cmd_credit      out    1        Command credit (depth 8)
+rsp_valid       out    1        Response
+rsp_data        out    64       Response as section 5, instr[7:6] = 0
+rsp_credit      in     1        Response credit (top depth 4)
+fire_valid      out    1        Fire
+fire_data       out    135      Fire, next tables
+fire_credit     in     1        Fire credit (link depth 8)
+ctl_valid       out    1        Control message
+ctl_data        out    29       Control message, next tables
+ctl_credit      in     1        Control credit (link depth 8)
+cxl_valid       in     1        Cancel from the link
+cxl_data        in     27       Cancel, next tables
+cxd_valid       out    1        Cancel done
+cxd_data        out    12       Cancel done, next tables
+sts_ready       out    1        Sweep done
+scan_en         in     1        Scan shift enable
+scan_in         in     8        Scan chain inputs
+scan_out        out    8        Scan chain outputs
+==============  =====  =======  ============================================
+
+The link bounds its cancels to a shard to 4 outstanding (sent and not yet
+answered on cxd), so the shard's cancel queue of 4 never overflows. Cancel
+and cancel-done have no credit ports, and the link takes every cancel-done
+in the cycle it arrives.
+
+``upd_data`` carries the update as the shard uses it.
+
+==========  ===========  ===================================================
+Bits        Name         Description
+==========  ===========  ===================================================
+[5:0]       row          Row (instrument bits 5:0)
+[6]         kind         0 top of book, 1 last trade
+[7]         buy_valid    Buy reference present
+[27:8]      buy_price    Buy reference (ask or trade)
+[28]        sell_valid   Sell reference present
+[48:29]     sell_price   Sell reference (bid or trade)
+==========  ===========  ===================================================
+
+``cmd_data`` carries a client command with its sequence.
+
+==========  ==========  ====================================================
+Bits        Name        Description
+==========  ==========  ====================================================
+[1:0]       op          0 PLACE, 1 CANCEL
+[7:2]       row         Row
+[8]         side        Side
+[9]         type        Type
+[29:10]     stop        Stop price (PLACE); [18:10] store index (CANCEL)
+[49:30]     limit       Limit price
+[73:50]     qty         Quantity
+[97:74]     handle      Client handle
+[98]        oco         OCO leg
+[108:99]    group       OCO group
+[109]       leg         OCO leg number
+[110]       flag        Double-trigger flag
+[148:111]   seq         Placement sequence
+==========  ==========  ====================================================
+
+``fire_data`` carries a fired trigger's store entry.
+
+==========  ==========  ====================================================
+Bits        Name        Description
+==========  ==========  ====================================================
+[5:0]       row         Row
+[6]         side        Side
+[7]         type        Type
+[27:8]      limit       Limit price
+[51:28]     qty         Quantity
+[75:52]     handle      Client handle
+[76]        oco         OCO leg
+[86:77]     group       OCO group
+[87]        leg         OCO leg number
+[125:88]    seq         Placement sequence
+[134:126]   index       Store index
+==========  ==========  ====================================================
+
+``ctl_data`` carries ARM (an OCO leg was accepted) and DISARM (an OCO leg
+was removed by a client CANCEL).
+
+==========  ==========  ====================================================
+Bits        Name        Description
+==========  ==========  ====================================================
+[1:0]       kind        0 ARM, 1 DISARM
+[11:2]      group       OCO group
+[12]        leg         OCO leg number
+[18:13]     row         Row
+[19]        side        Side
+[28:20]     index       Store index
+==========  ==========  ====================================================
+
+``cxl_data`` names the leg that the link cancels. The shard removes it only
+if that index is still in that row and side and its store entry holds that
+group and leg with oco = 1. On removal the shard frees the store entry and
+sends OCO_CANCELLED on rsp.
+
+==========  ==========  ====================================================
+Bits        Name        Description
+==========  ==========  ====================================================
+[5:0]       row         Row
+[6]         side        Side
+[15:7]      index       Store index
+[25:16]     group       OCO group
+[26]        leg         OCO leg number
+==========  ==========  ====================================================
+
+``cxd_data`` answers each cancel, in the order the cancels arrived.
+
+==========  ==========  ====================================================
+Bits        Name        Description
+==========  ==========  ====================================================
+[9:0]       group       OCO group
+[10]        leg         OCO leg number
+[11]        removed     1 removed, 0 not found
+==========  ==========  ====================================================
+
+The ports of ``stb_link`` are listed in the following table. ``N`` is the
+shard number 0 to 3, and each shard's ports carry the formats above.
+
+==============  =====  =======  ============================================
+Port            Dir    Width    Description
+==============  =====  =======  ============================================
+clk             in     1        Core clock
+rst_n           in     1        Synchronous reset, active low
+fireN_valid     in     1        Fire from shard N
+fireN_data      in     135      Fire
+fireN_credit    out    1        Fire credit (depth 8)
+ctlN_valid      in     1        Control message from shard N
+ctlN_data       in     29       Control message
+ctlN_credit     out    1        Control credit (depth 8)
+cxlN_valid      out    1        Cancel to shard N
+cxlN_data       out    27       Cancel
+cxdN_valid      in     1        Cancel done from shard N
+cxdN_data       in     12       Cancel done
+cmd_valid       in     1        CLOSE command
+cmd_data        in     34       [9:0] group, [33:10] handle
+cmd_credit      out    1        Command credit (depth 4)
+rsp_valid       out    1        Response (OCO_CANCELLED, GROUP_CLOSED)
+rsp_data        out    64       Response as section 5
+rsp_credit      in     1        Response credit (top depth 4)
+ord_valid       out    1        Child order, straight to the top's port
+ord_data        out    128      Child order
+ord_ready       in     1        Child order ready, straight from the top
+sts_ready       out    1        Sweep done
+scan_en         in     1        Scan shift enable
+scan_in         in     8        Scan chain inputs
+scan_out        out    8        Scan chain outputs
+==============  =====  =======  ============================================

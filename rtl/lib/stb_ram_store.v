@@ -1,0 +1,23 @@
+// ============================================================================
+// stb_ram_store.v    Store SRAM wrapper, 256 x 128
+// ============================================================================
+
+module stb_ram_store (
+    input  wire            clk,
+    input  wire            enable,
+    input  wire            write,
+    input  wire [7:0]      address,
+    input  wire [127:0]    write_data,
+    output wire [127:0]    read_data
+);
+
+    fakeram_256x128 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

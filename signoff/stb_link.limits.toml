@@ -1,0 +1,28 @@
+# Guiyang-STB link partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 36000                    # twice the link's estimate of 18,000
+
+[limits]
+ir_drop_pct = 1.5                # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for IR analysis
+[power]
+macro_mw.fakeram_256x64 = 5.0
+
+# Clocks: scan shift first, since the first entry that matches binds
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.0353]

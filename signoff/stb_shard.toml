@@ -1,0 +1,37 @@
+# ============================================================================
+# stb_shard.toml    Shard partition sign-off configuration
+# ============================================================================
+
+include = "signoff/stb_shard.limits.toml"
+design  = "designs/stb_shard.json"
+patience = 2
+
+[files]
+synth = "build/stb_shard/synth/stb_shard.v"
+def   = "build/stb_shard/final/stb_shard.def"
+gds   = "build/stb_shard/final/stb_shard.gds"
+
+# Row SRAM: the kit ships no behavioural view
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/stb_shard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stb_shard.shift.sdc"]
+
+# Scan is stitched in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chained by location after global placement"
