@@ -153,13 +153,18 @@ CANCEL
   cancelled, or the index now holds another client's trigger). The client
   handle must be unique to one placement among all triggers that can still
   be in the book or owe a response. A cancelled OCO leg does not end its
-  group (section 7).
+  group (section 7). A client places a leg of a group only after the
+  earlier placement of that leg in the group, if any, has had its final
+  outcome.
 
 CLOSE
-  Ends OCO group ``group``. The link cancels every leg of the group that
-  is still resting, waits for each cancel's answer, frees the group and
-  answers GROUP_CLOSED. A client sends CLOSE only after it has had the
-  ACCEPTED or REJECTED response of every placement that named the group.
+  Ends OCO group ``group``. The link drops any cancel of the group that is
+  still owed, waits for the answer of every cancel it has sent for the
+  group, frees the group and answers GROUP_CLOSED. A client sends CLOSE
+  only after every placement that named the group has had its final
+  outcome: REJECTED, CANCELLED, OCO_CANCELLED or a child order. A fire that
+  is still on its way to the link therefore never meets a freed group. A
+  CLOSE of a free group answers at once.
 
 Requests that meet on one resource resolve as follows.
 
@@ -213,10 +218,12 @@ Reason  Name             Meaning
 4       BAD_COMMAND      Unknown opcode
 ======  ===============  ===================================================
 
-Responses from different shards and the link are merged round-robin, so the
-order between responses to different instruments is free. Responses of one
-instrument leave in the order of their commands, and the ACCEPTED response of
-a trigger always leaves before its OCO_CANCELLED response.
+Responses from the shards, the link and the top's own rejects leave in the
+order in which they reach the top's merge. Between responses that reach it
+in the same cycle the order is free. A shard's responses of one instrument
+leave in the order of their commands, and the ACCEPTED response of a
+trigger always leaves before its OCO_CANCELLED response. The top's own
+rejects (SEQ_SATURATED, BAD_COMMAND) can overtake earlier responses.
 
 6  Child orders
 ===============
@@ -251,15 +258,15 @@ in flight.
 
 An OCO group holds two legs, 0 and 1, placed as ordinary triggers with
 ``oco = 1``. The link keeps the group's state. The group is free after
-reset. The first leg's arm makes it ARMED. The first fire of either leg
+reset. The first leg's ARM makes it ARMED. The first fire of either leg
 releases the group and gives a child order. From then on the group is
 RELEASED: a fire of the other leg is suppressed, and a resting other leg,
 or one placed later, is cancelled. Each suppressed or cancelled leg gets
 one OCO_CANCELLED response. Cancelling a leg by CANCEL, or a rejected
 placement, does not end or free the group, so a replaced leg stays bound
 to the group's released state. Only CLOSE frees a group, after every cancel
-that the link sent for the group has been answered. No group ever releases
-two child orders between two CLOSEs.
+that the link sent for the group has been answered. Under the client rules
+of section 4, no group ever releases two child orders between two CLOSEs.
 
 8  Registers
 ============
@@ -289,7 +296,9 @@ Offset   Name         Access  Description
 0x50     S3_...       RO      Shard 3
 =======  ===========  ======  ==============================================
 
-Counters are 32 bits and wrap. Core reset clears the counters, CTRL and the
+Writes to read-only registers are ignored and end OKAY. Counters are 32
+bits and wrap. Sequence saturation (STATUS bit 1) holds until the next core
+reset, even if SEQ_LO is written. Core reset clears the counters, CTRL and the
 sequence counter. An access to a core register while the core is in reset
 or in its sweep, or one that is waiting for the core when the core enters
 reset, ends with a two-cycle ERROR response and has no effect. A write and

@@ -1,0 +1,866 @@
+.. ===========================================================================
+.. spec.rst    Guiyang-STB specification and floorplan
+.. ===========================================================================
+
+==========================================
+Guiyang-STB specification
+==========================================
+
+1  Design
+=========
+
+Guiyang-STB is the synthetic stop and one-cancels-other (OCO) trigger book of
+the broker order gateway, and the chip's only trigger book. It holds client
+stop, stop-limit and OCO triggers for the chip's 256 hot instruments,
+compares them with every top-of-book and last-trade update, and releases one
+child order for each trigger that the market crosses. It is built in ASAP7
+for an 850 MHz core clock. This document describes the base revision. The
+double-trigger option is delivered as a second revision of the frozen base
+and is described in section 12.
+
+The design has three levels, listed in the following table. Level names,
+instance names and macros are fixed. Cell counts are estimates until the
+first synthesis.
+
+============  ======================  =========  ==========================
+Level         Instances               Cells      SRAMs
+============  ======================  =========  ==========================
+stb_shard     u_shard0 to u_shard3    22,000     2 fakeram7_64x256 (rows),
+                                      each       2 fakeram_256x128 (store)
+stb_link      u_link                  18,000     4 fakeram_256x64 (groups)
+stb_top       top                     9,000 own  none directly
+============  ======================  =========  ==========================
+
+Each shard owns 64 instruments. Instrument ``i`` belongs to shard ``i[7:6]``
+and uses row ``i[5:0]`` there. For every instrument a shard holds a buy row
+and a sell row of SLOTS price-sorted slots, and each slot points at an entry
+of the shard's 512-entry trigger store. On each update the shard compares
+both rows of the instrument with the update's reference prices, fires every
+crossed slot, compacts the rows, and sends the fires to the link in
+placement-sequence order. The link admits fires from the four shards oldest
+first, suppresses the losing leg of each OCO group, has the losing leg
+removed from its shard, and formats the child orders. The top routes
+updates and commands, stamps placement sequences, merges responses and holds
+the registers.
+
+SLOTS, the number of slots per row and side, is 6 to 8 with 8 planned. It is
+chosen after trial synthesis, and the choice and its cell counts are added
+to this document when measured. Every SRAM keeps its size whatever SLOTS
+is. One update can fire at most SLOTS triggers on each side.
+
+The ports, field layouts, responses and registers are specified in the
+Guiyang-STB interface and are not repeated here.
+
+2  Data formats
+===============
+
+2.1  Row slot
+-------------
+
+A row is one 256-bit word of a row SRAM, addressed by the row number. The
+buy SRAM holds buy rows and the sell SRAM sell rows. Slot ``k`` occupies row
+bits ``[32k+31:32k]``. Valid slots are packed from slot 0, buy rows in
+ascending and sell rows in descending stop price. A placement is inserted
+behind any slot of equal stop price. Invalid slots and the bits above
+``32 x SLOTS`` are 0. The slot fields are given in the following table.
+
+==========  ===========  =================================================
+Bits        Name         Description
+==========  ===========  =================================================
+[31]        valid        Slot holds a trigger
+[30]        flag         Double-trigger flag (0 in the base revision)
+[29]        armed        Double-trigger armed (0 in the base revision)
+[28:20]     index        Store index
+[19:0]      stop         Stop price
+==========  ===========  =================================================
+
+2.2  Store entry
+----------------
+
+The store holds one 128-bit entry per trigger in two fakeram_256x128 banks,
+selected by index bit 8. An entry is allocated at placement from a 512-bit
+free map and freed when its fire leaves the shard or its slot is removed.
+The entry fields are given in the following table.
+
+==========  ===========  =================================================
+Bits        Name         Description
+==========  ===========  =================================================
+[19:0]      limit        Limit price (stop-limit only)
+[43:20]     qty          Quantity
+[67:44]     handle       Client handle
+[77:68]     group        OCO group
+[78]        oco          OCO enable
+[79]        leg          OCO leg
+[117:80]    seq          Placement sequence
+[118]       side         0 buy, 1 sell
+[119]       type         0 stop, 1 stop-limit
+[125:120]   row          Row (local instrument)
+[126]       flag         Double-trigger flag (0 in the base revision)
+[127]       --           Unused, 0
+==========  ===========  =================================================
+
+2.3  Group word
+---------------
+
+The link keeps one 64-bit word for each of the 1,024 OCO groups in four
+fakeram_256x64 banks, selected by group bits 1:0 and addressed by group bits
+9:2. Each leg's location names the trigger that the link would cancel. The
+released state is not in the word but in a register array (section 4.2).
+The word's fields are given in the following table.
+
+==========  ===========  =================================================
+Bits        Name         Description
+==========  ===========  =================================================
+[0]         armed        An ARM has been admitted since the group was freed
+[1]         closing      A CLOSE has been admitted and not yet finished
+[6:2]       pending      Cancels sent and not yet answered, 0 to 16
+[7]         rest0        Leg 0 location is valid
+[25:8]      loc0         Leg 0 location, next table
+[26]        rest1        Leg 1 location is valid
+[44:27]     loc1         Leg 1 location
+[63:45]     --           Unused, 0
+==========  ===========  =================================================
+
+A leg location is 18 bits, as listed below.
+
+==========  ===========  =================================================
+Bits        Name         Description
+==========  ===========  =================================================
+[1:0]       shard        Shard number
+[7:2]       row          Row
+[8]         side         Side
+[17:9]      index        Store index
+==========  ===========  =================================================
+
+3  Shard
+========
+
+3.1  Pipeline
+-------------
+
+A shard processes one operation per cycle in a single pipeline. An
+operation is an update, a placement, a client cancel or a cancel from the
+link. Link cancels have an issue slot of their own and never wait behind a
+held command. Every operation reads both rows of its instrument from the
+buy and sell SRAMs in parallel, and an operation that changes a row writes
+it back. The row SRAMs have one port, so a write-back takes the read slot of
+its cycle. This is the only stall on updates while the fire path has room.
+
+The pipeline stages of an update are listed in the following table, with
+their cycles in the latency budget of section 10.1.
+
+=========================================  ======  =======================
+Stage                                      Cycles  Register at its end
+=========================================  ======  =======================
+Input register                             1       update or command
+Row read                                   2       SRAM output register
+Compare, fire mask, compaction             1       row register
+Index queue and store read                 3       store output register
+Ordering by sequence                       1       fire output register
+=========================================  ======  =======================
+
+The row SRAM output is registered before the compare, because the SRAM views
+are typical only and their delay at SS is an estimate. Compare, fire mask,
+compaction and the forwarding of the new row to the next operation on the
+same instrument close in one cycle, from the row register back to itself.
+Forwarding also covers rows that are waiting for write-back, so that no
+operation reads a stale row.
+
+3.2  Compare and fire
+---------------------
+
+The top turns each market update into a buy reference and a sell reference,
+each with a present bit (Guiyang-STB interface, section 10). A buy slot
+fires when the buy reference is present and at or above its stop price. A
+sell slot fires when the sell reference is present and at or below its stop
+price. A side whose reference is absent fires nothing, so a withdrawn bid
+can never fire the sell stops. Because rows are sorted, the crossed slots
+form a prefix of each row, and compaction shifts the row down by their
+count. A placement never fires on its own. The next update of its instrument
+does.
+
+3.3  Index queue
+----------------
+
+Fired slots give store indices, which wait in an index queue of
+``4 x 2 x SLOTS`` entries (64 at SLOTS = 8) ahead of the store read. An
+update issues only while a whole batch of ``2 x SLOTS`` entries is free
+beyond the room reserved by updates already in flight, and it gives back at
+compare what it did not fire. Three updates can be between issue and compare
+at once, and the indices of an earlier batch drain at one per cycle. With
+three batches, an update could then issue in only two cycles of three. The
+fourth batch lets an update issue every cycle while a batch drains.
+
+The store is read for each index, the fires of one update are ordered by
+placement sequence, and they leave on the fire lane one per cycle.
+
+3.4  Commands
+-------------
+
+A placement is inserted into the row of its side and takes a free store
+entry. A full row is rejected with ROW_FULL and a full store with
+STORE_FULL. A client cancel names the instrument, side, store index and
+client handle. It removes the trigger only if a valid slot of that row and
+side holds that index and the store entry holds that handle. Otherwise it
+answers NOT_FOUND, so a late cancel never removes another client's trigger
+that has reused the index.
+
+A link cancel names row, side, index, group and leg. It removes the trigger
+only if a valid slot of that row and side holds that index and the store
+entry holds that group and leg with oco = 1. A removal frees the store
+entry, compacts the row and sends OCO_CANCELLED on the response lane.
+
+3.5  Lanes to the link
+----------------------
+
+Each shard has four lanes to the link, listed in the following table. Their
+formats are given in the Guiyang-STB interface, section 10.
+
+============  ==========  ==========  =====================================
+Lane          Direction   Flow        Messages
+============  ==========  ==========  =====================================
+fire          to link     credit, 8   Fires, one per cycle
+control       to link     credit, 8   ARM, DISARM
+cancel        from link   bounded, 4  Link cancels
+cancel-done   to link     none        Answer to each cancel, in order
+============  ==========  ==========  =====================================
+
+An OCO placement issues only while the shard holds a control-lane credit
+and can send a response at once. Its ARM and its ACCEPTED then leave the
+shard in the cycle in which it completes. Section 5.4 gives the reasons.
+
+The cancel-done lane has no flow control. The link bounds the cancels that
+it has sent to one shard and not yet seen answered to 4, which is the depth
+of the shard's cancel queue, and it takes every cancel-done in the cycle it
+arrives.
+
+4  Link
+=======
+
+4.1  Admission
+--------------
+
+The link merges the four fire lanes and admits the oldest head first, the
+one with the lowest placement sequence among the heads present. It releases
+at most one child order per cycle and sustains one per cycle with ord_ready
+at 1, whatever the control traffic. Control messages and CLOSE commands take
+a second admission lane beside the fire lane. A same-group compare between
+the two lanes, with bypass, keeps the effects of one group in admission
+order, so a suppression is atomic.
+
+Child orders leave from the link's output register, which drives the
+``ord_*`` ports of the top directly. The child-order format is given in the
+Guiyang-STB interface, section 6.
+
+4.2  Group state
+----------------
+
+Two register arrays of 1,024 bits keep the group state that the fire lane
+needs, so that the fire lane never waits for an SRAM bank:
+
+* the released flag, set when a fire releases the group;
+* the owed-cancel bit, set when the group has a leg location that must be
+  cancelled, and cleared when the cancels for every such location are sent.
+
+A fire reads and writes only these two arrays.
+
+4.3  Cancels
+------------
+
+A cancel engine takes groups whose owed-cancel bit is set. It reads the
+group word when that bank is free, sends a cancel for each valid leg
+location whose shard has fewer than 4 cancels outstanding, clears those
+locations, and adds the cancels to the word's pending count. The owed bit is
+cleared when no valid location is left. A full cancel channel or a busy bank
+therefore delays only the cancel, never a fire.
+
+At most 16 cancels are outstanding, 4 per shard, so a queue of 16 takes every
+cancel-done without flow control. The per-shard outstanding count and the
+group's pending count drop when the cancel-done arrives.
+
+5  OCO group lifecycle
+======================
+
+5.1  Messages
+-------------
+
+An OCO group holds two legs, 0 and 1, which are placed as ordinary
+triggers with oco = 1. The messages that act on a group are listed in the
+following table.
+
+================  ==========================  ===============================
+Message           Path                        Meaning
+================  ==========================  ===============================
+ARM               shard to link, control      An OCO leg rests in its row
+DISARM            shard to link, control      A client CANCEL removed an OCO
+                                              leg
+fire              shard to link, fire         An OCO leg crossed
+cancel            link to shard, cancel       Remove a leg at this location
+cancel-done       shard to link, cancel-done  The cancel removed the leg, or
+                                              found nothing
+OCO_CANCELLED     shard or link to client     A leg was removed by a link
+                                              cancel (shard) or its fire was
+                                              suppressed (link)
+CLOSE             client to link              End the group
+GROUP_CLOSED      link to client              The group is free
+================  ==========================  ===============================
+
+5.2  States
+-----------
+
+A group is in one of three states. It is FREE after reset and after CLOSE
+has finished. It is ARMED once an ARM has been admitted and no fire has
+released it. It is RELEASED once a fire has been admitted, whether or not
+its ARM has arrived. RELEASED is read from the released flag and ARMED from
+the word's armed bit. The closing bit marks an ARMED or RELEASED group whose
+CLOSE is waiting for its cancels.
+
+A cancelled or rejected leg does not end the group, and neither does a
+fired or suppressed one. Only CLOSE frees a group, and only once the group
+has no valid leg location, no owed cancel and no pending cancel. A leg that
+is replaced in the same group is therefore still bound to the group's
+released state, and no group releases two child orders between two CLOSEs.
+
+5.3  Transitions
+----------------
+
+The transitions are listed in the following table, where ``x`` is the leg
+that the message names. A message that the table does not list for a state
+cannot occur, and the OCO message model treats it as an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - State
+     - Message
+     - Next state
+     - Action
+   * - FREE
+     - ARM x
+     - ARMED
+     - Record x's location.
+   * - FREE
+     - fire x
+     - RELEASED
+     - Child order. Set the released flag and the owed bit.
+   * - FREE
+     - DISARM x
+     - FREE
+     - None, since no location is valid.
+   * - FREE
+     - CLOSE
+     - FREE
+     - GROUP_CLOSED at once.
+   * - ARMED
+     - ARM x
+     - ARMED
+     - Record x's location. If closing, set the owed bit.
+   * - ARMED
+     - DISARM x
+     - ARMED
+     - Clear x's location if it equals the DISARM's.
+   * - ARMED
+     - fire x
+     - RELEASED
+     - Child order. Set the released flag and the owed bit.
+   * - ARMED
+     - CLOSE
+     - ARMED, closing
+     - Set closing, and the owed bit if a location is valid.
+   * - RELEASED
+     - ARM x
+     - RELEASED
+     - Record x's location and set the owed bit.
+   * - RELEASED
+     - DISARM x
+     - RELEASED
+     - Clear x's location if it equals the DISARM's.
+   * - RELEASED
+     - fire x
+     - RELEASED
+     - Suppress the fire and send OCO_CANCELLED for x.
+   * - RELEASED
+     - CLOSE
+     - RELEASED, closing
+     - Set closing, and the owed bit if a location is valid.
+   * - ARMED or RELEASED
+     - cancel sent
+     - same
+     - Clear the location and add one to pending.
+   * - ARMED or RELEASED
+     - cancel-done x
+     - same
+     - Subtract one from pending once the fires ahead of it are admitted.
+   * - ARMED or RELEASED, closing
+     - no location, owed or pending left
+     - FREE
+     - Clear the word and the released flag, send GROUP_CLOSED.
+
+A DISARM clears a location only if it matches, because the DISARM of a
+replaced leg in one shard can be admitted after the ARM of its replacement
+from another shard. A DISARM can also arrive after CLOSE has freed the
+group, where the client sent CLOSE before its CANCELLED came back. It never
+matches a later use of the group, because a trigger at the same location
+comes from the same shard, whose control lane keeps its order.
+
+A CLOSE for a group that is already closing waits at the head of the link's
+command queue until the group is FREE, and then finishes at once.
+
+5.4  Ordering rules
+-------------------
+
+The lifecycle depends on four ordering rules between lanes that have no
+common queue, and on the client.
+
+1. An ARM reaches the link before the CLOSE that follows it. The ARM and
+   the ACCEPTED of a leg leave the shard in the same cycle, and the ARM
+   needs two cycles to reach the link. The ACCEPTED must leave the block
+   and the client's CLOSE come back through the command path, which takes
+   longer. The link admits a CLOSE only after every control message that
+   was in its four control queues when the CLOSE arrived.
+2. The ACCEPTED of a leg leaves the block before its OCO_CANCELLED. The
+   ACCEPTED reaches the top's response merge within two cycles of the
+   placement, while a suppressed fire of the leg cannot reach it in fewer
+   than eight. The merge sends responses in order of arrival (section 6).
+3. A client sends CLOSE only after every placement that named the group
+   has had its final outcome (REJECTED, CANCELLED, OCO_CANCELLED or a child
+   order), as the Guiyang-STB interface, section 4, requires. A leg whose
+   fire is still on its way to the link has no final outcome yet, so a
+   CLOSE never frees a group under a queued fire. Without this rule, a
+   link cancel to a leg whose fire is queued would be answered not found,
+   CLOSE would free the group, and the queued fire would release the next
+   use of the group.
+4. A client places a leg of a group only after the earlier placement of
+   that leg, if any, has had its final outcome. The group word keeps one
+   location per leg, so two resting triggers of one leg would leave one of
+   them out of the group's cancels.
+
+6  Top
+======
+
+The top holds the update ingress, the command router, the response merge,
+the register block with its bridge to the AHB clock, the reset
+synchronizers, and the pipeline stages that carry every bus between
+partitions. The ingress has a skid buffer on the market-update port and one
+queue per shard, fed on credits. It forms each shard's update from the
+market update, with a reference price and a present bit per side.
+
+The router stamps the sequence on each placement and routes placements and
+cancels by instrument and CLOSE to the link. The sequence counter is 38 bits
+and starts at 0 after a core reset. It saturates at ``2^38 - 1``, so at most
+``2^38 - 1`` placements are stamped per core reset. Once it has saturated,
+placements are rejected with SEQ_SATURATED until the next core reset, and a
+write of SEQ_LO does not end that state. At one placement per cycle the
+limit is reached after 323 s, and at 10^6 placements a second after about
+76 hours. A command that the top rejects itself (SEQ_SATURATED or
+BAD_COMMAND) is answered by the top at once, so it can overtake earlier
+responses of its instrument.
+
+The response merge takes responses from the four shards and the link in
+order of arrival at the merge, and round-robin among responses that arrive
+in the same cycle. The order between responses to different instruments is
+therefore free, as the interface states, and rule 3 of section 5.4 holds.
+
+The registers are given in the Guiyang-STB interface, section 8. Their
+counters count transfers at the top's ports.
+
+The bridge between hclk and clk uses a four-phase request and acknowledge,
+and its data is held stable for the whole request. The bus half starts a
+request only for a core register, only while its synchronized view of the
+core says that the core is out of reset and sweep, and only after the
+acknowledge of the previous request has fallen. A waiting access whose view
+of the core drops ends with ERROR. The core half acts on a rising edge of
+its synchronized request and starts after a reset as if the request were
+already high, so a request left over from before a core reset is never
+executed.
+
+7  Clocks and modes
+===================
+
+The clocks and their margins are listed in the following table. Partitions
+have only clk.
+
+==========  =====  =========  ========  ===================  ===============
+Clock       Mode   Period     Domain    Setup uncertainty    Hold
+==========  =====  =========  ========  ===================  ===============
+clk         func   1,176 ps   core      35.3 ps (3%)         8 ps
+hclk        func   2,500 ps   AHB bus   75 ps (3%)           8 ps
+clk, hclk   shift  10,000 ps  scan      300 ps (3%)          8 ps
+==========  =====  =========  ========  ===================  ===============
+
+clk and hclk are asynchronous. Crossings between them are bounded by a
+maximum delay without clock latency and have no hold check. They are never
+declared as clock groups. The crossings are the bridge's request and
+acknowledge, the core status seen by the bus half, the bridge's address,
+data and read data, which the handshake holds stable, and the two reset
+inputs.
+
+Setup is met at SS, 0.63 V and 100 C, with 5% on-chip variation. Hold is
+checked at SS and at FF. The SRAM views are typical only. They carry a 10%
+derate at sign-off, but the kit's SS to TT ratio for logic is about 1.4, so
+SRAM delays at SS are estimates and every SRAM output is registered. At
+placement, the base revision's row loop (row register to row register)
+keeps at least 150 ps of setup slack for the double-trigger logic.
+
+The external delays are given in the following table and apply in the func
+mode.
+
+=======================  ========  ==========
+Interface                Clock     Delay
+=======================  ========  ==========
+Market updates           clk       470 ps
+Commands, responses      clk       590 ps
+Child orders             clk       530 ps
+AHB-Lite                 hclk      1,250 ps
+=======================  ========  ==========
+
+The two modes are func and shift. In shift, clk and hclk run at 10,000 ps
+with scan_en and test_mode at 1. Full scan uses ASAP7 SDFH flip-flops,
+which have no asynchronous reset, so every flip-flop has a synchronous reset
+or none. Clock gates are ICG cells with their test
+enable tied to scan_en. Clock gates, synchronizers and SRAMs are
+instantiated only through wrapper modules.
+
+8  Resets
+=========
+
+8.1  Each reset alone
+---------------------
+
+Each reset acts on its own domain only, through a two-stage synchronizer in
+that domain. The effects are listed in the following table.
+
+========  ================================  =================================
+Reset     Clears                            Keeps
+========  ================================  =================================
+rst_n     Shards, link, the top's core      The AHB bus half. ID stays
+          logic, the bridge's core half,    readable. Core-register accesses
+          CTRL, the sequence counter and    end with ERROR until the sweep
+          the counters. Triggers, groups    is done.
+          and queued child orders are
+          lost.
+hresetn   The bridge's bus half.            Every core state, triggers,
+                                            groups and registers. An access
+                                            in progress takes full effect or
+                                            none.
+========  ================================  =================================
+
+While rst_n is low and during the sweep after it, md_ready and cmd_ready are
+0, ord_valid and rsp_valid are 0, and no transfer is accepted. Each ready
+output is cleared one stage ahead of the logic that it guards, so no port
+accepts a transfer on the edge where that logic enters reset. A bus access to
+a core register that is waiting when the core enters reset, or that starts
+while the core is in reset or sweep, ends with a two-cycle ERROR and has no
+effect. After hresetn rises the slave starts with hreadyout at 1. With both
+resets asserted, both halves are cleared.
+
+8.2  Minimum length
+-------------------
+
+Each reset must be held for at least 8 cycles of its own clock. The
+following table derives the figure for rst_n, whose chain is the longer.
+
+===================================================  ========
+Step                                                 Cycles
+===================================================  ========
+Two-stage synchronizer                               2
+Top's stage and the partition's input register       2
+Ready-clearing stage ahead of the logic              1
+Margin                                               3
+Minimum length                                       8
+===================================================  ========
+
+With this length every flip-flop of the core domain is in reset at the same
+time for at least three cycles. A partition's sweep-done flag from before
+the reset has also fallen back at the top before the top's own logic leaves
+reset, so the top never raises a ready on a stale flag. For hresetn, 8
+cycles of hclk are 20 ns. A request cut by the reset is withdrawn, the core
+half lowers its acknowledge and the fall crosses back to the bus half in
+about 8.5 ns (two clk cycles to see the request fall, one to lower the
+acknowledge, two hclk cycles back), so the bus half starts clean.
+
+8.3  Sweep
+----------
+
+After rst_n rises, each shard clears its 64 rows in both row SRAMs, one row
+per cycle, in 64 cycles. The link clears its 1,024 group words, one address
+in all four banks per cycle, in 256 cycles. The free map, the released flags
+and the owed-cancel bits are registers and clear in the reset itself. Each
+partition raises sts_ready when its sweep is done. md_ready and cmd_ready
+rise when every partition reports done, at most 300 cycles after rst_n
+rises (about 5 cycles of reset chain, 256 of sweep and 3 to return the flag
+and set the ready).
+
+9  Floorplan
+============
+
+9.1  Partition sizes
+--------------------
+
+Utilization is standard-cell area over the partition's area less its
+macros. The SRAM areas are 1,556 um2 for fakeram7_64x256 (33.25 x 46.8 um),
+1,404 um2 for fakeram_256x128 (16.72 x 84.0 um) and 702 um2 for
+fakeram_256x64 (16.72 x 42.0 um). Partitions are sized for 50% utilization
+from the estimated cell area, as derived in the following table.
+
+==========================  ==========  ==========  ============  ===========
+Partition                   SRAM area   Cell area   Outline       Utilization
+==========================  ==========  ==========  ============  ===========
+stb_shard                   5,921 um2   3,050 um2   110 x 110 um  49.4%
+stb_link                    2,809 um2   2,500 um2   110 x 71 um   50.0%
+stb_shard, double-trigger   5,921 um2   3,294 um2   110 x 110 um  53.3%
+==========================  ==========  ==========  ============  ===========
+
+A shard of 12,100 um2 leaves 6,179 um2 for its cells, and the link of
+7,810 um2 leaves 5,001 um2. The double-trigger revision adds about 8% of
+logic, mostly in the shards, which takes the shard to about 54% in the same
+outline. The final outlines are fixed at RTL freeze from the first
+synthesis. Their figures follow in a later revision of this document.
+
+9.2  Top outline
+----------------
+
+The top is an L, a 366 x 246 um rectangle with a notch of a third of its
+width and height (122 x 82 um) at the northeast corner, where the
+market-data decoder sits. Its area is 80,032 um2. The first floorplan is
+given in the following table, in um from the lower-left corner.
+
+================  ===========  ==============================================
+Object            Orientation  Box
+================  ===========  ==============================================
+Die               --           (0,0) (366,0) (366,164) (244,164) (244,246)
+                               (0,246)
+u_shard2          R0           (6,6) (116,116)
+u_link            R0           (128,6) (238,77)
+u_shard3          MY           (250,6) (360,116)
+u_shard0          MX           (6,128) (116,238)
+u_shard1          MX           (128,89) (238,199)
+Ingress region    --           (250,116) (360,164)
+North region      --           (128,199) (244,240)
+================  ===========  ==============================================
+
+Facing partition edges are 12 um apart and the die edge keeps 6 to 8 um.
+The top's own logic lies only in the channels and in the two regions, which
+border the die edge, so no gap between two partitions exceeds 12 um.
+
+9.3  Pins and routing
+---------------------
+
+Shard ports sit on two edges. Updates, commands and responses are on the
+north edge in R0, and the fire, control, cancel and cancel-done lanes on the
+east edge in R0. The link takes u_shard2 and u_shard0 on its west edge,
+u_shard0 down the channel at x 116 to 128, u_shard3 on its east edge and
+u_shard1 on its north edge, and drives ``ord_*`` from its south edge.
+Updates enter the top on the notch's two inner edges near the inner corner
+(244,164) into the ingress region, and go to u_shard3 and u_shard1 directly
+and to u_shard0 and u_shard2 through the channels. Commands and responses
+enter on the west edge and use the channel at y 116 to 128. Child orders,
+AHB, clocks and resets are on the south edge, and the scan ports on the
+north edge.
+
+Partitions route on M1 to M6 and the top adds M7. M7 runs vertically, so the
+top crosses a partition only from north to south, and every east-west bus
+uses a channel. At the pitches of M2 (seven tracks per 270 nm cell row), M4
+(48 nm) and M6 (64 nm), a 12 um channel has about 750 horizontal tracks, and
+about 670 remain usable after rails and straps. A channel is planned for at
+most 60% of those, about 400 wires. The west channel load is derived from
+the partition port widths in the following table.
+
+==============================  ==========================  =======
+Bus                             Wires                       Count
+==============================  ==========================  =======
+Update bus, shared              49 data, 2 valid, 2 credit  53
+Command bus, shared             149 data, 5 valid, 5        159
+                                credit
+Response bus, merged            64 data, 1 valid, 1 credit  66
+Total                                                       278
+==============================  ==========================  =======
+
+This is about 300 wires with the bus controls, 45% of the usable tracks.
+The responses of u_shard1, u_shard3 and the link are merged east of x 128.
+
+SRAMs sit on partition edges away from the port edges, with their pins
+(all on the macro's left edge, on M4) facing the logic that reads them, and
+the row SRAMs nearest the compare logic. Every edge of the link carries
+ports, so the position of its group SRAMs is set with its first floorplan.
+
+9.4  Clock distribution
+-----------------------
+
+clk and hclk enter on the south edge. Each partition builds its own clock
+tree from its clk pin. The top's tree drives its own flip-flops and the
+partitions' clk pins, and is balanced against the partitions' insertion
+delays, because every bus between partitions is a flip-flop to flip-flop
+path through one top stage. hclk reaches only the bridge's bus half and the
+AHB port registers in the top.
+
+10  Budgets
+===========
+
+10.1  Latency
+-------------
+
+The latency of one crossed trigger without contention, from the update's
+transfer at md (cycle 0) to ord_valid, is budgeted for a far shard in the
+following table. The limit is 18 cycles.
+
+===============================================  ======  ========
+Step                                             Level   Cycles
+===============================================  ======  ========
+Ingress register                                 top     1
+Transport to the far shard                       top     1
+Input register                                   shard   1
+Row read and output register                     shard   2
+Compare, fire mask, compaction                   shard   1
+Index queue, store read and output register      shard   3
+Ordering and fire output register                shard   1
+Transport to the link                            top     1
+Input and admission                              link    2
+OCO decision and child-order register            link    2
+Total                                                    15
+===============================================  ======  ========
+
+The 3 cycles left are the only reserve for carrying updates from the notch
+to the far shards.
+
+10.2  Area, power and cells
+---------------------------
+
+SLVT cells are at most 35% of the cells of each level, and LVT is not
+limited. The static IR drop limit of 3% per rail is shared as 1.5% within
+each partition and 1.5% at the top, because the drops of the levels add. IR
+analysis counts 6 mW for each fakeram7_64x256, 8 mW for each fakeram_256x128
+and 5 mW for each fakeram_256x64. The cell estimates are 22,000 per shard,
+18,000 for the link and 9,000 for the top's own logic. The measured counts
+are added with the first synthesis.
+
+The split of each cycle between a partition port and the top stage beside it
+is set in the partition constraints. Its figures are added with the first
+placed timing.
+
+10.3  Throughput
+----------------
+
+The testbench measures three figures, defined with their targets in the
+following table.
+
+======================  =============================================  =======
+Figure                  Definition                                     Target
+======================  =============================================  =======
+updates_per_kcycle      Updates accepted per 1,000 cycles over a       1,000
+                        window in which md_valid is held at 1, with
+                        updates spread over the four shards
+orders_per_kcycle       Child orders per 1,000 cycles from the first   1,000
+                        to the last child order of a burst of at
+                        least 400 fires spread over the shards, with
+                        ord_ready held at 1
+trigger_latency_cycles  Cycles from the md transfer of an update that  <= 18
+                        crosses exactly one trigger, with no other
+                        traffic, to the first cycle of ord_valid with
+                        its child order. The figure is the maximum
+                        over one trigger in each shard
+======================  =============================================  =======
+
+A shard accepts one update per cycle less one cycle for each row
+write-back. Spread over four shards, the md port's one update per cycle
+leaves each shard three free cycles in four for write-backs.
+
+11  Verification
+================
+
+None of the items in this section has been run yet. Each result is added
+with the run that produces it.
+
+The self-checking top-level testbench is the single bench for all levels.
+It is written from this specification and the Guiyang-STB interface, never
+by the RTL's author, and it checks every port against a reference model of
+the book. Its runs are listed in the following table. A run is selected
+by its name as a plusarg.
+
+==============  =============================================================
+Run             Purpose
+==============  =============================================================
+workload        Sustained random mix on all shards, checked against the
+                reference model. Measures updates_per_kcycle and writes the
+                activity for power analysis.
+oco             OCO lifecycles: release, suppression, leg replacement, late
+                arms, held fire lanes, CLOSE with cancels outstanding and
+                group reuse, also with ord_ready and rsp_ready held low.
+full            Full rows and a full store, and back-to-back crossing updates
+                on three instruments of one shard with full rows.
+cancel          Client cancels by index and handle, link cancels, and both
+                after store-index reuse.
+sides           Absent bid, ask and trade prices, both sides, and the price
+                limits 0 and 2^20 - 1.
+seq             Sequence preset near 2^32 and near saturation through
+                SEQ_HI and SEQ_LO, ordering and SEQ_SATURATED.
+rate            orders_per_kcycle, with OCO placements and cancels to one
+                shard running alongside.
+reset_core      rst_n alone at its minimum length, in mid-traffic, from a
+                random start state, and in each cycle of a bridge transfer.
+reset_bus       hresetn alone under the same conditions.
+reset_both      Both resets together and overlapping.
+regs            Every register, sizes, ERROR responses, counters and CTRL.
+latency         trigger_latency_cycles for one trigger in each shard.
+==============  =============================================================
+
+Every reset run includes an access in the first cycle after each reset
+ends.
+The acceptance check that no group ever releases both legs is asserted in
+every run.
+
+Two Murphi models check the OCO protocol before its RTL, both planned and
+not yet written:
+
+* The OCO message model has two shards, one group and a reusable store
+  index, with the messages of section 5.1 as queues. A message that a state
+  does not expect is an error. It checks that no group releases both legs
+  between two CLOSEs, that every cancel is answered, that a group is never
+  freed while a fire of its legs can still arrive, and that nothing
+  deadlocks.
+* The link admission model follows the fire and control lanes cycle by
+  cycle, with the released flags, owed-cancel bits, group banks, the
+  same-group compare and its bypass, and the cancel engine, for two groups
+  in one bank. It checks that each group's effects apply in admission order
+  and that a fire is never held by the cancel path.
+
+What the models find, what their writer decided and what a model leaves out
+to stay within five minutes are added to this section when they have run.
+The models run outside CI, and each counterexample becomes a testbench case.
+
+Mutants run from the first landing whose testbench passes, and a surviving
+mutant gets a better test. Coverage is collected from RTL freeze. The
+project's own checks are a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after
+reset, flat timing across the hierarchy, and a floorplan check in CI
+(utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers). Sign-off runs at every level with the sign-off command.
+
+The interface gives 8 scan chains to each level, 48 in all. A chain holds at
+most about 700 flip-flops, so each level has room for about 5,600. The top
+alone has about 4,000 flip-flops of pipeline, queues and counters, and the
+first synthesis confirms each level's count before the pins are frozen. No
+chain ends on a synchronizer's first stage. Scan flip-flops are swapped in
+after the floorplan and stitched by location after global placement, and
+every partition's chains come out to top ports.
+
+12  Double-trigger revision
+===========================
+
+The base revision ships without the option, which awaits compliance
+approval. The double-trigger revision is a patch on the frozen RTL and
+testbench. A placement with flag = 1 makes a flagged trigger. A flagged
+trigger arms on the first last-trade print that crosses it, and fires only
+if the next last-trade print of its instrument also crosses. If that print
+does not cross, the trigger disarms and waits for a new crossing print.
+Top-of-book updates and last-trade updates without a trade price neither arm
+nor fire a flagged trigger. Unflagged triggers behave as in the base.
+
+The option uses the slot's flag and armed bits and the store entry's flag
+bit. Crossed slots are no longer a prefix of the row, so the prefix
+compaction is replaced by a general one, which deepens the one-cycle row
+loop. That is why the base keeps 150 ps of slack on the loop. The revision
+adds about 8% of logic, mostly in the shards, and keeps the outlines, pins
+and SRAMs. Each changed level is rebuilt from the base's floorplan
+database, and its sign-off holds pins and outline frozen against the base.
