@@ -155,7 +155,8 @@ CANCEL
   be in the book or owe a response. A cancelled OCO leg does not end its
   group (section 7). A client places a leg of a group only after the
   earlier placement of that leg in the group, if any, has had its final
-  outcome.
+  outcome, and the new placement names the same instrument as the earlier
+  one. No placement names a group between its CLOSE and its GROUP_CLOSED.
 
 CLOSE
   Ends OCO group ``group``. The link drops any cancel of the group that is
@@ -310,15 +311,22 @@ value.
 
 ``rst_n`` and ``hresetn`` are each at least 8 cycles of their own clock.
 ``rst_n`` resets the core domain only and ``hresetn`` the AHB bus half only.
-While ``rst_n`` is low and during the sweep that follows it, md_ready and
-cmd_ready are 0, ord_valid and rsp_valid are 0, and no transfer is accepted.
+Each passes a two-stage synchronizer, so the block enters and leaves a reset
+at the third rising edge of that domain's clock after the pin changes. From
+then on, while the core is in reset and during the sweep that follows it,
+md_ready and cmd_ready are 0, ord_valid and rsp_valid are 0 from the next
+edge on, and no transfer is accepted.
 The sweep clears the shards' rows (64 cycles) and the link's OCO groups (256
 cycles). md_ready and cmd_ready rise at most 300 cycles after rst_n rises.
 Triggers, groups and queued child orders are lost in a core reset.
 
 An AHB reset ends any access in progress on the bus side. A write cut by
 hresetn takes effect completely, with its own address and data, or not at
-all. After hresetn rises the slave starts with hreadyout = 1.
+all. During the AHB reset hreadyout is 1 and hresp 0. The slave takes
+transfers from the third rising edge of hclk after hresetn rises, and the
+master keeps htrans IDLE until then. Core registers answer ERROR until the
+core's ready status has crossed into the hclk domain, at most 4 hclk cycles
+after md_ready rises.
 
 10  Partition ports
 ===================

@@ -432,7 +432,12 @@ common queue, and on the client.
    CLOSE would free the group, and the queued fire would release the next
    use of the group.
 4. A client places a leg of a group only after the earlier placement of
-   that leg, if any, has had its final outcome. The group word keeps one
+   that leg, if any, has had its final outcome, and on the same instrument.
+   The earlier leg's ARM and DISARM then travel on the same control lane as
+   the new ARM and reach the link first. On another shard's lane the new
+   ARM could be admitted first and the late ARM of the earlier leg would
+   overwrite its location. No placement names a group between its CLOSE
+   and its GROUP_CLOSED. The group word keeps one
    location per leg, so two resting triggers of one leg would leave one of
    them out of the group's cancels.
 
