@@ -56,8 +56,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/stb_link.func.sdc",
-      "constraints/stb_link.shift.sdc"
+      "constraints/stb_link.func.sdc"
     ]
   },
   "goal": null,

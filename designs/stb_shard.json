@@ -57,8 +57,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/stb_shard.func.sdc",
-      "constraints/stb_shard.shift.sdc"
+      "constraints/stb_shard.func.sdc"
     ]
   },
   "goal": null,

@@ -69,8 +69,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/stb_top.func.sdc",
-      "constraints/stb_top.shift.sdc"
+      "constraints/stb_top.func.sdc"
     ]
   },
   "goal": null,

@@ -1,0 +1,128 @@
+# ============================================================================
+# stb_top.func.sdc    Top-level constraints, functional mode
+# ============================================================================
+
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35.3 [get_clocks clk]
+set_clock_uncertainty -hold  8    [get_clocks clk]
+
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75   [get_clocks hclk]
+set_clock_uncertainty -hold  8    [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan multiplexers, clock-gate test enables and reset bypasses held in their
+# functional state.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets on clk
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Market updates
+set_input_delay  {*}$core -max 470 [get_ports {md_valid md_data*}]
+set_input_delay  {*}$core -min 0   [get_ports {md_valid md_data*}]
+set_output_delay {*}$core -max 470 [get_ports md_ready]
+set_output_delay {*}$core -min 0   [get_ports md_ready]
+
+# Commands and responses
+set_input_delay  {*}$core -max 590 [get_ports {cmd_valid cmd_data* rsp_ready}]
+set_input_delay  {*}$core -min 0   [get_ports {cmd_valid cmd_data* rsp_ready}]
+set_output_delay {*}$core -max 590 [get_ports {cmd_ready rsp_valid rsp_data*}]
+set_output_delay {*}$core -min 0   [get_ports {cmd_ready rsp_valid rsp_data*}]
+
+# Child orders
+set_input_delay  {*}$core -max 530 [get_ports ord_ready]
+set_input_delay  {*}$core -min 0   [get_ports ord_ready]
+set_output_delay {*}$core -max 530 [get_ports {ord_valid ord_data*}]
+set_output_delay {*}$core -min 0   [get_ports {ord_valid ord_data*}]
+
+# Test. Chain 47 holds the hclk flops and is timed on hclk below.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core -max 294 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max 294 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 294 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
+
+# ----------------------------------------------------------------------------
+# Port budgets on hclk
+# ----------------------------------------------------------------------------
+
+set bus [at_mean_arrival hclk]
+
+# AHB-Lite slave
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+set_input_delay  {*}$bus -max 1250 $ahb_inputs
+set_input_delay  {*}$bus -min 0    $ahb_inputs
+set_output_delay {*}$bus -max 1250 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay {*}$bus -min 0    [get_ports {hrdata* hreadyout hresp}]
+
+# Test chain of the hclk flops
+set_input_delay  {*}$bus -max 294  [get_ports {scan_in[47]}]
+set_input_delay  {*}$bus -min 0    [get_ports {scan_in[47]}]
+set_output_delay {*}$bus -max 294  [get_ports {scan_out[47]}]
+set_output_delay {*}$bus -min 0    [get_ports {scan_out[47]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n and hresetn reach only the first stage of their own two-stage
+# synchronizer. The wire to it is bounded by one period of that clock, and
+# hold is not checked on a signal that is resampled. The input delays only
+# give each reset its clock.
+set_input_delay  {*}$core -max 294  [get_ports rst_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_n]
+set_input_delay  {*}$bus  -max 1250 [get_ports hresetn]
+set_input_delay  {*}$bus  -min 0    [get_ports hresetn]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ----------------------------------------------------------------------------
+
+# The register bridge uses a four-phase request and acknowledge. Request,
+# acknowledge and the data that they qualify are bounded by one clk period,
+# the shorter one, so that the data settles before the synchronized request
+# can be seen. Hold is not checked between unrelated clocks.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,103 @@
+# ============================================================================
+# floorplan.tcl    Top outline, partitions, pins, grid and scan swap
+# ============================================================================
+
+source flow/stb_top/setup.tcl
+source flow/common/floorplan.tcl
+source flow/common/scan.tcl
+source flow/common/stage.tcl
+
+read_verilog $build_dir/synth/$level.v
+link_design $level
+read_constraints $level
+
+# ----------------------------------------------------------------------------
+# Outline and rows
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -site asap7sc7p5t -die_area $die_outline -core_area $core_outline
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer
+
+# ----------------------------------------------------------------------------
+# Partitions and taps
+# ----------------------------------------------------------------------------
+
+# Without -exact, place_macro moves a mirrored partition onto the tracks.
+set block [ord::get_db_block]
+foreach {name orientation x y} $partition_places {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [$block findInst $name] setPlacementStatus LOCKED
+}
+
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Market updates start at the notch's inner corner: data bits run east along
+# its lower edge on M5, the rest north along its west edge on M4.
+set updates [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {![string match md_* [$bterm getName]]} continue
+    $bterm getName
+}]]
+set half [expr {[llength $updates] / 2}]
+set x [expr {$notch_x + 2.0}]
+foreach name [lrange $updates 0 $half-1] {
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - 0.1}]] -pin_size {0.024 0.2}
+    set x [expr {$x + $update_pitch}]
+}
+set y [expr {$notch_y + 2.0}]
+foreach name [lrange $updates $half end] {
+    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.1}] $y] -pin_size {0.2 0.024}
+    set y [expr {$y + $update_pitch}]
+}
+
+constrain_pins $pin_groups
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Channels keep the partitions' rails and straps. M7 runs north to south over
+# everything and meets the partitions' M6 supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays break via spacing, so the cuts take an explicit pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name partitions -macro -cells {stb_shard stb_link} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+swap_scan_flops
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+report_design_area
+write_db  $build_dir/floorplan/$level.odb
+write_def $build_dir/floorplan/$level.def

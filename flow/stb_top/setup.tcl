@@ -1,0 +1,82 @@
+# ============================================================================
+# setup.tcl    Top-level settings
+# ============================================================================
+
+set level     stb_top
+set build_dir $::env(BUILD_DIR)
+source flow/common/libraries.tcl
+
+# Partition views
+foreach partition {stb_shard stb_link} {
+    read_lef     build/$partition/floorplan/$partition.lef
+    read_liberty build/$partition/views/${partition}_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The L of the plan, drawn around the partitions as synthesized: shards of
+# 120.96 um square and a link of 120.96 x 112.32 um in three columns. Every
+# corner lies on a multiple of 0.432 um in x and 2.16 um in y, the common
+# grid of sites, rows and the M4 and M5 tracks, so mirrored partitions keep
+# their pins on tracks. That makes the channels 11.664 um wide between
+# columns and 10.8 um high between rows, with 6.048 and 6.48 um to the die
+# edge. The notch takes a third of the width and of the height at the
+# northeast corner, and the link being lower than a shard leaves a strip
+# over u_shard1 for the top's own logic.
+set die_width  398.304
+set die_height 265.680
+set notch_x    265.536
+set notch_y    177.120
+set die_outline [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
+                      $notch_x $die_height  0 $die_height]
+
+# The core stops one row short of the notch's lower edge, whose rail the
+# grid does not reach.
+set core_notch_y [expr {$notch_y - 0.27}]
+set core_outline [list 0 0  $die_width 0  $die_width $core_notch_y  $notch_x $core_notch_y \
+                       $notch_x $die_height  0 $die_height]
+
+# Partitions, lower-left corners of the placed boxes
+set partition_places {
+    u_shard2  R0    6.048    6.480
+    u_link    R0  138.672    6.480
+    u_shard3  MY  271.296    6.480
+    u_shard0  MX    6.048  138.240
+    u_shard1  MX  138.672  129.600
+}
+
+# Rows reach the partition edges, so that every channel holds cells. The
+# top's own logic can then lie only in the channels, the margins, the strip
+# over u_shard1 and the ingress region between u_shard3 and the notch.
+set macro_halo    0.0
+set row_min_width 1.0
+set tap_distance  25
+
+# Pins on straight edges: commands and responses west, in the channel
+# between u_shard2 and u_shard0; child orders south under u_link; AHB,
+# clocks and resets south under u_shard2; test north.
+set pin_groups {
+    left:100-170   {cmd_* rsp_*}
+    bottom:140-258 {ord_*}
+    bottom:8-126   {clk rst_n hclk hresetn h*}
+    top:8-258      {scan_en test_mode scan_in* scan_out*}
+}
+
+# Market updates on the two inner edges of the notch, from its corner out
+set update_pitch 0.192
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_layer M2
+set max_layer M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.55
+set scan_band     4.32
