@@ -1,7 +1,10 @@
 {
   "top": "stb_shard",
   "files": [
-    "rtl/lib/*.v",
+    "rtl/lib/stb_clock_gate.v",
+    "rtl/lib/stb_sync.v",
+    "rtl/lib/stb_ram_row.v",
+    "rtl/lib/stb_ram_store.v",
     "rtl/shard/*.v"
   ],
   "inc": [],
@@ -20,6 +23,7 @@
   "bench": {
     "top": "stb_top_tb",
     "files": [
+      "rtl/lib/stb_ram_group.v",
       "rtl/link/*.v",
       "rtl/top/*.v",
       "tb/stb_ref_model.sv",

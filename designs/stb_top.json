@@ -63,7 +63,9 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "stb_shard",
+    "stb_link"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,6 +20,11 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name  = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
 
+# The link's group SRAM, which the top testbench simulates around the shard
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -54,3 +59,9 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Inputs the base revision does not read
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[1]", "upd_data[6]"]
+reason = "cmd_data[1] is the upper bit of a two-bit operation code that has only PLACE and CANCEL, and upd_data[6] (update kind) is read only by the double-trigger revision"
