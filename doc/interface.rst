@@ -60,13 +60,14 @@ hreadyout       out    1          AHB-Lite ready out
 hresp           out    1          AHB-Lite response (0 OKAY, 1 ERROR)
 scan_en         in     1          Scan shift enable
 test_mode       in     1          Test mode
-scan_in         in     48         Scan chain inputs
-scan_out        out    48         Scan chain outputs
+scan_in         in     72         Scan chain inputs
+scan_out        out    72         Scan chain outputs
 ==============  =====  =========  ==========================================
 
-Scan chains 0 to 7 belong to ``u_shard0``, 8 to 15 to ``u_shard1``, 16 to 23
-to ``u_shard2``, 24 to 31 to ``u_shard3``, 32 to 39 to ``u_link`` and 40 to 47
-to the top's own logic. In the RTL every scan output is 0.
+Scan chains 0 to 11 belong to ``u_shard0``, 12 to 23 to ``u_shard1``, 24 to
+35 to ``u_shard2``, 36 to 47 to ``u_shard3``, 48 to 63 to ``u_link`` and 64 to
+71 to the top's own logic. The counts keep every chain near 600 flops. In the
+RTL every scan output is 0.
 
 3  Market updates
 =================
@@ -365,8 +366,8 @@ cxd_valid       out    1        Cancel done
 cxd_data        out    12       Cancel done, next tables
 sts_ready       out    1        Sweep done
 scan_en         in     1        Scan shift enable
-scan_in         in     8        Scan chain inputs
-scan_out        out    8        Scan chain outputs
+scan_in         in     12       Scan chain inputs
+scan_out        out    12       Scan chain outputs
 ==============  =====  =======  ============================================
 
 The link bounds its cancels to a shard to 4 outstanding (sent and not yet
@@ -493,6 +494,6 @@ ord_data        out    128      Child order
 ord_ready       in     1        Child order ready, straight from the top
 sts_ready       out    1        Sweep done
 scan_en         in     1        Scan shift enable
-scan_in         in     8        Scan chain inputs
-scan_out        out    8        Scan chain outputs
+scan_in         in     16       Scan chain inputs
+scan_out        out    16       Scan chain outputs
 ==============  =====  =======  ============================================

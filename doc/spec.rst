@@ -43,10 +43,10 @@ removed from its shard, and formats the child orders. The top routes
 updates and commands, stamps placement sequences, merges responses and holds
 the registers.
 
-SLOTS, the number of slots per row and side, is 6 to 8 with 8 planned. It is
-chosen after trial synthesis, and the choice and its cell counts are added
-to this document when measured. Every SRAM keeps its size whatever SLOTS
-is. One update can fire at most SLOTS triggers on each side.
+SLOTS, the number of slots per row and side, could be 6 to 8 with 8
+planned. Trial synthesis set it to 7, the value whose shard comes nearest
+the 22,000-cell estimate (section 10.2). Every SRAM keeps its size whatever
+SLOTS is. One update can fire at most SLOTS triggers on each side.
 
 The ports, field layouts, responses and registers are specified in the
 Guiyang-STB interface and are not repeated here.
@@ -183,7 +183,7 @@ does.
 ----------------
 
 Fired slots give store indices, which wait in an index queue of
-``4 x 2 x SLOTS`` entries (64 at SLOTS = 8) ahead of the store read. An
+``4 x 2 x SLOTS`` entries (56 at SLOTS = 7) ahead of the store read. An
 update issues only while a whole batch of ``2 x SLOTS`` entries is free
 beyond the room reserved by updates already in flight, and it gives back at
 compare what it did not fire. Three updates can be between issue and compare
@@ -737,8 +737,25 @@ limited. The static IR drop limit of 3% per rail is shared as 1.5% within
 each partition and 1.5% at the top, because the drops of the levels add. IR
 analysis counts 6 mW for each fakeram7_64x256, 8 mW for each fakeram_256x128
 and 5 mW for each fakeram_256x64. The cell estimates are 22,000 per shard,
-18,000 for the link and 9,000 for the top's own logic. The measured counts
-are added with the first synthesis.
+18,000 for the link and 9,000 for the top's own logic. The shard's first
+synthesis at the slow corner gave the counts in the following table, and
+SLOTS = 7 comes nearest the estimate.
+
+=======  ======  ==========  ============  ===========
+SLOTS    Cells   Registers   Area (um2)    Estimate
+=======  ======  ==========  ============  ===========
+6        19,417  6,303       9,017         -11.7%
+7        21,122  6,799       9,302         -4.0%
+8        22,907  7,295       9,589         +4.1%
+=======  ======  ==========  ============  ===========
+
+The area includes the four SRAMs (5,921 um2 by their LEF outlines, less in
+the synthesis library). The link's first synthesis gave 27,568 cells with
+9,624 registers, 53% over its estimate. Its 1,024-bit released and
+owed-cancel arrays alone take about 11,800 cells, and the four 8-deep fire
+queues about 8,400. The top's own logic gave 11,742 cells with 4,651
+registers, 30% over its estimate. Every figure comes from the synthesis
+runs of this revision, recorded in the run table.
 
 The split of each cycle between a partition port and the top stage beside it
 is set in the partition constraints. Its figures are added with the first

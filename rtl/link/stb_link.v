@@ -56,12 +56,12 @@ module stb_link (
     input  wire         ord_ready,
     output wire         sts_ready,
     input  wire         scan_en,
-    input  wire [7:0]   scan_in,
-    output wire [7:0]   scan_out
+    input  wire [15:0]  scan_in,
+    output wire [15:0]  scan_out
 );
 
     // Chains are stitched in the layout
-    assign scan_out = 8'd0;
+    assign scan_out = 16'd0;
 
     wire ready;
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module stb_shard #(
-    parameter SLOTS = 8
+    parameter SLOTS = 7
 ) (
     input  wire          clk,
     input  wire          rst_n,
@@ -36,12 +36,12 @@ module stb_shard #(
     output wire          sts_ready,
 
     input  wire          scan_en,
-    input  wire [7:0]    scan_in,
-    output wire [7:0]    scan_out
+    input  wire [11:0]   scan_in,
+    output wire [11:0]   scan_out
 );
 
     // Chains are stitched in layout
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     // ------------------------------------------------------------------------
     // Input queues

@@ -40,8 +40,8 @@ module stb_top (
 
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [47:0]  scan_in,
-    output wire [47:0]  scan_out
+    input  wire [71:0]  scan_in,
+    output wire [71:0]  scan_out
 );
 
     // Reserved and ignored inputs
@@ -316,10 +316,10 @@ module stb_top (
     // Top scan chains
     // ------------------------------------------------------------------------
 
-    assign scan_out[47:40] = 8'b0;
+    assign scan_out[71:64] = 8'b0;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] top_scan_in = scan_in[47:40];
+    wire [7:0] top_scan_in = scan_in[71:64];
     /* verilator lint_on UNUSEDSIGNAL */
 
 
@@ -351,8 +351,8 @@ module stb_top (
         .cxd_data    (cxd_data[11:0]),
         .sts_ready   (sts_ready[0]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[7:0]),
-        .scan_out    (scan_out[7:0])
+        .scan_in     (scan_in[11:0]),
+        .scan_out    (scan_out[11:0])
     );
 
 
@@ -384,8 +384,8 @@ module stb_top (
         .cxd_data    (cxd_data[23:12]),
         .sts_ready   (sts_ready[1]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[15:8]),
-        .scan_out    (scan_out[15:8])
+        .scan_in     (scan_in[23:12]),
+        .scan_out    (scan_out[23:12])
     );
 
 
@@ -417,8 +417,8 @@ module stb_top (
         .cxd_data    (cxd_data[35:24]),
         .sts_ready   (sts_ready[2]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[23:16]),
-        .scan_out    (scan_out[23:16])
+        .scan_in     (scan_in[35:24]),
+        .scan_out    (scan_out[35:24])
     );
 
 
@@ -450,8 +450,8 @@ module stb_top (
         .cxd_data    (cxd_data[47:36]),
         .sts_ready   (sts_ready[3]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[31:24]),
-        .scan_out    (scan_out[31:24])
+        .scan_in     (scan_in[47:36]),
+        .scan_out    (scan_out[47:36])
     );
 
 
@@ -513,8 +513,8 @@ module stb_top (
         .ord_ready    (ord_ready),
         .sts_ready    (sts_ready[4]),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[39:32]),
-        .scan_out     (scan_out[39:32])
+        .scan_in      (scan_in[63:48]),
+        .scan_out     (scan_out[63:48])
     );
 
 endmodule
