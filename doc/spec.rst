@@ -749,8 +749,8 @@ SLOTS    Cells   Registers   Area (um2)    Estimate
 8        22,907  7,295       9,589         +4.1%
 =======  ======  ==========  ============  ===========
 
-The area includes the four SRAMs (5,921 um2 by their LEF outlines, less in
-the synthesis library). The link's first synthesis gave 27,568 cells with
+The area includes the four SRAMs at their Liberty areas (5,787 um2, against
+5,921 um2 by their LEF outlines). The link's first synthesis gave 27,568 cells with
 9,624 registers, 53% over its estimate. Its 1,024-bit released and
 owed-cancel arrays alone take about 11,800 cells, and the four 8-deep fire
 queues about 8,400. The top's own logic gave 11,742 cells with 4,651
