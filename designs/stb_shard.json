@@ -55,7 +55,8 @@
   "model": "tb/stb_ref_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

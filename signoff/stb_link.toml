@@ -15,6 +15,16 @@ gds   = "build/stb_link/final/stb_link.gds"
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# The shards' row and store SRAMs, which the top testbench simulates around
+# the link
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -49,3 +59,9 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Inputs the link does not read
+[[allow]]
+what   = "unread_input"
+names  = ["fire0_data[87]", "fire1_data[87]", "fire2_data[87]", "fire3_data[87]"]
+reason = "the leg number of a fire is not needed, because release and suppression are decided per group"

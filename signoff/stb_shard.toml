@@ -65,3 +65,9 @@ load_ff = 4.0
 what   = "unread_input"
 names  = ["cmd_data[1]", "upd_data[6]"]
 reason = "cmd_data[1] is the upper bit of a two-bit operation code that has only PLACE and CANCEL, and upd_data[6] (update kind) is read only by the double-trigger revision"
+
+# Response and control fields that the shard never sets
+[[allow]]
+what   = "constant_output"
+names  = ["ctl_data[1]", "rsp_data[3]", "rsp_data[43]", "rsp_data[44]", "rsp_data[48]", "rsp_data[49]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
+reason = "the shard sends only ARM and DISARM (kind 0 and 1), response codes 1 to 5 and reject reasons 1 and 2; instr[7:6] is the shard number, which the top fills, and bits 63:60 are reserved"
