@@ -22,8 +22,8 @@ rtl_files = $(shell python3 -c 'import glob, json, sys; \
 	print(" ".join(sorted(path for pattern in design["files"] for path in glob.glob(pattern))))')
 
 black_boxes_stb_top := stb_shard stb_link
-views_stb_top       := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/floorplan/$(partition).lef \
-                         $(foreach corner,SS TT FF,$(BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+views_stb_top       := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/handoff/$(partition).lef \
+                         $(foreach corner,SS TT FF,$(BUILD)/$(partition)/handoff/$(partition)_$(corner).lib))
 clocks_stb_top      := clk hclk
 clocks               = $(or $(clocks_$(1)),clk)
 resets_stb_top      := rst_n:0 hresetn:0
@@ -50,10 +50,14 @@ endef
 # Environment of every layout script
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2)
 
+# Shared layout scripts that every stage reads. The hand-off views and the
+# picture are stages of their own, so their scripts rebuild nothing else.
+LAYOUT_COMMON = $(filter-out flow/common/handoff.tcl flow/common/image.tcl,$(wildcard flow/common/*.tcl))
+
 define level_rules
 RTL_$(1)       := $$(call rtl_files,$(1))
 SYNTH_IN_$(1)  := $$(RTL_$(1)) designs/$(1).json $$(wildcard constraints/$(1).*.sdc) $(TOOL_FILES)
-LAYOUT_IN_$(1)  = $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl $$(wildcard constraints/$(1).*.sdc) \
+LAYOUT_IN_$(1)  = $$(LAYOUT_COMMON) flow/$(1)/setup.tcl $$(wildcard constraints/$(1).*.sdc) \
                   $$(views_$(1)) $(TOOL_FILES)
 
 synth-$(1):
@@ -105,8 +109,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top reads the partitions' abstracts and timing views
-floorplan-stb_top: views-stb_shard views-stb_link
+# The top reads the partitions' routed abstracts and timing views
+floorplan-stb_top: handoff-stb_shard handoff-stb_link
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -117,3 +121,122 @@ floorplan-stb_top: views-stb_shard views-stb_link
 ci-flow:
 	$(MAKE) --no-print-directory check-stb_shard STAGE=gpl
 	$(MAKE) --no-print-directory equiv-gpl-stb_shard
+
+# ----------------------------------------------------------------------------
+# Test command of the README
+# ----------------------------------------------------------------------------
+
+CI_OUT := $(BUILD)/ci
+
+# Limits against their locked copies, the design descriptions and the bench
+# of every level, the mutants, the shard through global placement with its
+# proof, the floorplan check and early sign-off of every placed level
+.PHONY: ci ci-bench ci-mutants ci-early
+ci: ci-bench ci-mutants ci-flow ci-early
+	$(MAKE) --no-print-directory fpcheck-stb_shard STAGE=gpl
+	$(MAKE) --no-print-directory fpcheck-stb_link STAGE=place
+
+ci-bench:
+	signoff lock
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench || exit 1; \
+	done
+
+ci-mutants:
+	signoff run signoff/stb_top.toml --only mutants --out $(CI_OUT)/stb_top-mutants
+
+# The top is placed only around routed partitions, so CI holds its
+# constraints on the synthesized netlist.
+ci-early: place-stb_shard place-stb_link synth-stb_top
+	for level in stb_shard stb_link; do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/place/$$level.def --out $(CI_OUT)/$$level-early || exit 1; \
+	done
+	signoff run signoff/stb_top.toml --early $(BUILD)/stb_top/synth/stb_top.v --out $(CI_OUT)/stb_top-early
+
+include model/model.mk
+
+# ============================================================================
+# Clock tree, routing, hand-off views and sign-off
+# ============================================================================
+
+# Repair after placement sees setup at SS and hold at FF in one session.
+REPAIR_CORNERS := SS FF
+
+# Layout stage after placement: $(call late_stage,LEVEL,STAGE,SCRIPT,INPUT)
+late_stage = $(call stage,$(2)-$(1),$(BUILD)/$(1)/$(2),$(4) $(3) $(LAYOUT_IN_$(1)),\
+	$(call layout_env,$(1),$(2)) CORNERS="$(REPAIR_CORNERS)" \
+	  $(call layout,$(3),$(BUILD)/$(1)/$(2)/$(2).log))
+
+define late_rules
+.PHONY: clock-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) handoff-$(1) image-$(1) signoff-$(1)
+
+clock-$(1): place-$(1)
+	$$(call late_stage,$(1),clock,flow/$(1)/clock.tcl,$(BUILD)/$(1)/place/$(1).odb)
+
+grt-$(1): clock-$(1)
+	$$(call late_stage,$(1),grt,flow/$(1)/route.tcl,$(BUILD)/$(1)/clock/$(1).odb)
+
+route-$(1): grt-$(1)
+	$$(call late_stage,$(1),route,flow/$(1)/route.tcl,$(BUILD)/$(1)/grt/$(1).odb)
+
+# Timing ECO on the routed database, which writes the final database, DEF
+# and netlist
+final-$(1): route-$(1)
+	$$(call late_stage,$(1),final,flow/$(1)/eco.tcl,$(BUILD)/$(1)/route/$(1).odb)
+
+# Abstract, timing view at each corner (one corner a session), constraints
+# and SPEF for the level above
+handoff-$(1): final-$(1)
+	$$(call stage,$$@,$(BUILD)/$(1)/handoff,$(BUILD)/$(1)/final/$(1).odb flow/common/handoff.tcl $$(LAYOUT_IN_$(1)),\
+	  for corner in SS TT FF; do \
+	    $(call layout_env,$(1),handoff) CORNER=$$$$corner \
+	      $$(call layout,flow/common/handoff.tcl,$(BUILD)/$(1)/handoff/$$$$corner.log) || exit 1; \
+	  done)
+
+gds-$(1): final-$(1) $$(gds_deps_$(1))
+	$$(call stage,$$@,$(BUILD)/$(1)/gds,$(BUILD)/$(1)/final/$(1).def flow/common/stream.py $$(gds_blocks_$(1)),\
+	  $$(call stream,$(1),$$(block_lefs_$(1)),$$(gds_blocks_$(1))))
+
+# doc/images/$(1).png is generated here from the final DEF; edit nothing in it.
+image-$(1): final-$(1)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/final/$(1).def BLOCK_LEFS="$$(block_lefs_$(1))" \
+	  WIDTH=480 IMAGE=doc/images/$(1).png \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/final/image.log \
+	  flow/common/image.tcl > /dev/null
+
+# Whole sign-off of the level as built
+signoff-$(1): gds-$(1) handoff-$(1)
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+endef
+
+# GDS by KLayout from the final DEF, the cells' GDS and the partitions' own
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PLATFORM_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+stream = python3 flow/common/stream.py --top $(1) --def $(BUILD)/$(1)/final/$(1).def \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) $(2) \
+	  --blocks $(3) --cells $(PLATFORM_GDS) --empty 'fakeram' --out $(BUILD)/$(1)/final/$(1).gds \
+	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/stream.log; false; }
+
+# The top's GDS takes in the partitions' own
+block_lefs_stb_top := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/handoff/$(partition).lef)
+gds_blocks_stb_top := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/final/$(partition).gds)
+gds_deps_stb_top   := gds-stb_shard gds-stb_link
+
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# Every level from its RTL to GDS and through its whole sign-off, partitions
+# first, since the top reads their routed views and their sign-off runs. A
+# level that fails does not stop the others, and make fails at the end.
+.PHONY: signoff images
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	exit $$status
+
+images: $(addprefix image-,$(LEVELS))

@@ -25,6 +25,11 @@ set_clock_uncertainty -hold  8    [get_clocks hclk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# Each shard ties these output bits low (control kind bit 1, response code bit
+# 3 and reject reason bits 3:2), so its timing view has no arc to them. The
+# flops of the transport and merge stages behind them then capture a constant.
+set_case_analysis 0 [get_pins {u_shard*/ctl_data[1] u_shard*/rsp_data[3] u_shard*/rsp_data[48] u_shard*/rsp_data[49]}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -64,10 +69,10 @@ set_input_delay  {*}$core -min 0   [get_ports ord_ready]
 set_output_delay {*}$core -max 530 [get_ports {ord_valid ord_data*}]
 set_output_delay {*}$core -min 0   [get_ports {ord_valid ord_data*}]
 
-# Test. Chain 47 holds the hclk flops and is timed on hclk below.
+# Test. Chain 71 holds the hclk flops and is timed on hclk below.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 47} {incr chain} {
+for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -92,10 +97,10 @@ set_output_delay {*}$bus -max 1250 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$bus -min 0    [get_ports {hrdata* hreadyout hresp}]
 
 # Test chain of the hclk flops
-set_input_delay  {*}$bus -max 294  [get_ports {scan_in[47]}]
-set_input_delay  {*}$bus -min 0    [get_ports {scan_in[47]}]
-set_output_delay {*}$bus -max 294  [get_ports {scan_out[47]}]
-set_output_delay {*}$bus -min 0    [get_ports {scan_out[47]}]
+set_input_delay  {*}$bus -max 294  [get_ports {scan_in[71]}]
+set_input_delay  {*}$bus -min 0    [get_ports {scan_in[71]}]
+set_output_delay {*}$bus -max 294  [get_ports {scan_out[71]}]
+set_output_delay {*}$bus -min 0    [get_ports {scan_out[71]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

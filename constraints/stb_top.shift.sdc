@@ -25,6 +25,11 @@ set_clock_uncertainty -hold  8   [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Each shard ties these output bits low (control kind bit 1, response code bit
+# 3 and reject reason bits 3:2), so its timing view has no arc to them. The
+# flops of the transport and merge stages behind them then capture a constant.
+set_case_analysis 0 [get_pins {u_shard*/ctl_data[1] u_shard*/rsp_data[3] u_shard*/rsp_data[48] u_shard*/rsp_data[49]}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -48,10 +53,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus  [at_mean_arrival hclk]
 
-# Chain 47 holds the hclk flops and is timed on hclk.
+# Chain 71 holds the hclk flops and is timed on hclk.
 set core_inputs  {md_valid md_data* cmd_valid cmd_data* rsp_ready ord_ready scan_en test_mode}
 set core_outputs {md_ready cmd_ready rsp_valid rsp_data* ord_valid ord_data*}
-for {set chain 0} {$chain < 47} {incr chain} {
+for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_inputs  "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
@@ -60,10 +65,10 @@ set_input_delay  {*}$core -min 0    [get_ports $core_inputs]
 set_output_delay {*}$core -max 4000 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0    [get_ports $core_outputs]
 
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready scan_in[47]}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready scan_in[71]}]
 set_input_delay  {*}$bus -max 4000 $bus_inputs
 set_input_delay  {*}$bus -min 0    $bus_inputs
-set bus_outputs [get_ports {hrdata* hreadyout hresp scan_out[47]}]
+set bus_outputs [get_ports {hrdata* hreadyout hresp scan_out[71]}]
 set_output_delay {*}$bus -max 4000 $bus_outputs
 set_output_delay {*}$bus -min 0    $bus_outputs
 

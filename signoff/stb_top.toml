@@ -40,14 +40,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chained by location after global placement"
 
-# Partitions as hardened blocks: abstracts from their floorplans and timing
-# views of each corner from their placement, until routed views exist
+# Partitions as hardened blocks: routed abstracts, GDS and timing views of
+# each corner, written from the routed partitions with extracted wires
 [[macro]]
 name = "stb_shard"
-lef  = "build/stb_shard/floorplan/stb_shard.lef"
-lib  = { slow = "build/stb_shard/views/stb_shard_SS.lib", typical = "build/stb_shard/views/stb_shard_TT.lib", fast = "build/stb_shard/views/stb_shard_FF.lib" }
+lef  = "build/stb_shard/handoff/stb_shard.lef"
+gds  = "build/stb_shard/final/stb_shard.gds"
+lib  = { slow = "build/stb_shard/handoff/stb_shard_SS.lib", typical = "build/stb_shard/handoff/stb_shard_TT.lib", fast = "build/stb_shard/handoff/stb_shard_FF.lib" }
 
 [[macro]]
 name = "stb_link"
-lef  = "build/stb_link/floorplan/stb_link.lef"
-lib  = { slow = "build/stb_link/views/stb_link_SS.lib", typical = "build/stb_link/views/stb_link_TT.lib", fast = "build/stb_link/views/stb_link_FF.lib" }
+lef  = "build/stb_link/handoff/stb_link.lef"
+gds  = "build/stb_link/final/stb_link.gds"
+lib  = { slow = "build/stb_link/handoff/stb_link_SS.lib", typical = "build/stb_link/handoff/stb_link_TT.lib", fast = "build/stb_link/handoff/stb_link_FF.lib" }

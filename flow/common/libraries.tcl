@@ -16,18 +16,27 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
 }
 
 # ----------------------------------------------------------------------------
-# Liberty: SS 0.63 V 100 C unless a view of another corner is written
+# Liberty: SS 0.63 V 100 C unless other corners are named
 # ----------------------------------------------------------------------------
 
-# The SRAMs have a typical view only, which serves every corner.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib.gz]
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_${corner}_nldm_*.lib.gz]
+# The SRAMs have a typical view only, which serves every corner. Clock tree
+# and routing load SS and FF together (CORNERS), so that repair sees setup and
+# hold at once. A timing view is written with one corner alone.
+set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+foreach view $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${view}_nldm_*.lib.gz]
+        read_liberty {*}$scene [glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_${view}_nldm_*.lib.gz]
+    }
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${view}_nldm_220123.lib
+    foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+        read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # ----------------------------------------------------------------------------

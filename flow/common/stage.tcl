@@ -15,11 +15,12 @@ proc read_constraints {level} {
 }
 
 # Worst setup paths by group, slack figures, cell counts and the share of
-# SLVT cells, on estimated wires and ideal clocks.
+# SLVT cells
 proc report_stage {level stage} {
     set block [ord::get_db_block]
 
-    puts "\n==== $level $stage: timing at SS, ideal clocks"
+    set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
+    puts "\n==== $level $stage: timing at SS, $clocks clocks"
     report_worst_slack -max
     report_tns
     report_checks -path_delay max -group_path_count 5 -format end
@@ -30,7 +31,7 @@ proc report_stage {level stage} {
     set area  0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match TAPCELL* [$master getName]]} continue
         incr cells
         if {[string match *_SL [$master getName]]} { incr slvt }
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]

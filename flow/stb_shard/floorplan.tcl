@@ -43,6 +43,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 
 source flow/common/grid.tcl
+clear_pins_from_straps
 
 swap_scan_flops
 global_connect

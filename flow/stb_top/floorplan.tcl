@@ -86,6 +86,7 @@ define_pdn_grid -name partitions -macro -cells {stb_shard stb_link} -voltage_dom
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+clear_pins_from_straps
 
 # ----------------------------------------------------------------------------
 # Scan flops

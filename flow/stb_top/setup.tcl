@@ -6,10 +6,14 @@ set level     stb_top
 set build_dir $::env(BUILD_DIR)
 source flow/common/libraries.tcl
 
-# Partition views
+# Partition views: the routed abstract and a timing view at each corner
+# loaded, written from the routed partition with extracted wires
 foreach partition {stb_shard stb_link} {
-    read_lef     build/$partition/floorplan/$partition.lef
-    read_liberty build/$partition/views/${partition}_$corner.lib
+    read_lef build/$partition/handoff/$partition.lef
+    foreach view $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+        read_liberty {*}$scene build/$partition/handoff/${partition}_$view.lib
+    }
 }
 
 # ----------------------------------------------------------------------------

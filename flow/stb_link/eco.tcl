@@ -1,0 +1,65 @@
+# ============================================================================
+# eco.tcl    Link timing ECO on the routed database
+# ============================================================================
+
+source flow/stb_link/setup.tcl
+source flow/common/stage.tcl
+source flow/common/tree.tcl
+source flow/common/route.tcl
+
+set ::clock_tree_built 1
+read_db $build_dir/route/$level.odb
+read_constraints $level
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_routed $build_dir/final/$level.spef
+puts "\n==== $level eco: routed, extracted"
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# A round runs only where the routed wires miss setup or hold. Fillers make
+# room for the new cells, only touched nets are routed again, and the rows
+# are filled once more.
+if {$setup_slack < 0 || $hold_slack < 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 5
+    }
+    repair_timing -hold -hold_margin 3
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/final/drc.rpt -bottom_routing_layer $min_layer \
+        -top_routing_layer $max_layer -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    extract_routed $build_dir/final/$level.spef
+    puts "\n==== $level eco: after repair"
+    report_worst_slack -max
+    report_worst_slack -min
+} else {
+    puts "eco: nothing to repair"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+report_stage $level final
+report_hold $level final
+report_clock_skew -setup
+report_clock_skew -hold
+
+write_results $level $build_dir/final
