@@ -12,6 +12,11 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -O2 -mcx16
 
+# The cycle model runs its clock in every state, so a deadlock there shows
+# as a state that no rule changes.
+DEADLOCK_oco_messages   := stuck
+DEADLOCK_link_admission := stuttering
+
 # -------------------------------------------------------------------------
 # Generate, compile and check
 # -------------------------------------------------------------------------
@@ -23,7 +28,7 @@ model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).log)
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	mkdir -p $(MODEL_BUILD)
-	$(RUMUR) --deadlock-detection stuck --threads $(MODEL_THREADS) --output $@ $<
+	$(RUMUR) --deadlock-detection $(DEADLOCK_$*) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

@@ -1,10 +1,12 @@
 -- ===========================================================================
 -- oco_messages.m    OCO messages between shards, link and client
 -- ===========================================================================
--- Two shards with two store entries each, one group reused over two CLOSEs,
--- three placements and one outstanding cancel per shard. Rows hold one
--- instrument and side, updates are reduced to a trigger crossing, and
--- child orders and responses reach the client at once.
+-- Reduced from the design: two shards with two store entries each, one
+-- group reused over two CLOSEs, three placements, and one cancel in flight
+-- per shard instead of four. Rows hold one instrument and side, updates are
+-- reduced to a trigger crossing, and child orders and responses reach the
+-- client at once. An ARM is in the link's control queue when its ACCEPTED
+-- leaves, as the transport delays give.
 
 -- ===========================================================================
 -- Sizes
@@ -27,6 +29,7 @@ type
   cmd_count_t : 0 .. CMD_DEPTH;
   lane_count_t: 0 .. LANE_DEPTH;
   cxl_count_t : 0 .. CANCEL_MAX;
+  pending_t   : 0 .. SHARDS * CANCEL_MAX;
 
   -- where a placement physically is
   place_state_t : enum { P_QUEUED, P_RESTING, P_FIRED, P_IN_LANE, P_GONE };
@@ -71,26 +74,28 @@ type
     index  : entry_t;
   end;
 
+  -- the handle is the checker's, the link sends only the location
   cxl_msg_t : record
-    leg   : leg_t;
-    index : entry_t;
+    leg    : leg_t;
+    index  : entry_t;
+    handle : handle_t;
   end;
 
   cxd_msg_t : record
     leg     : leg_t;
     removed : boolean;
-    ahead   : lane_count_t;
   end;
 
   -- link group word
   leg_record_t : record
     valid  : boolean;
+    sent   : boolean;
     shard  : shard_t;
     index  : entry_t;
     handle : handle_t;
   end;
 
-  close_state_t : enum { CL_NONE, CL_SENT, CL_BARRIER, CL_CANCEL };
+  close_state_t : enum { CL_NONE, CL_SENT, CL_BARRIER, CL_CLOSING };
 
 -- ===========================================================================
 -- State
@@ -115,9 +120,8 @@ var
   cxd_count   : array [shard_t] of cxl_count_t;
 
   released    : boolean;
-  winner      : leg_t;
   leg_record  : array [leg_t] of leg_record_t;
-  owed        : array [leg_t] of boolean;
+  pending     : pending_t;
   outstanding : array [shard_t] of cxl_count_t;
   close_state : close_state_t;
   barrier     : array [shard_t] of lane_count_t;
@@ -127,15 +131,9 @@ var
 -- ===========================================================================
 -- Helpers
 -- ===========================================================================
-function other(leg : leg_t) : leg_t;
-begin
-  return 1 - leg;
-end;
-
--- The client places a leg again only after its last placement has visibly
--- ended (REJECTED, CANCELLED, OCO_CANCELLED or its child order), and on the
--- same shard. NOT_FOUND is not an end, because the trigger's fire can still
--- be on its way, and only one shard's control lane keeps the ARMs in order.
+-- The client places a leg again only after its last placement has had its
+-- final outcome (REJECTED, CANCELLED, OCO_CANCELLED or its child order), and
+-- on the same shard. NOT_FOUND is not an outcome of the placement.
 function leg_free(leg : leg_t; s : shard_t) : boolean;
 begin
   for h : handle_t do
@@ -148,11 +146,11 @@ begin
   return true;
 end;
 
-function all_responded() : boolean;
+function all_ended() : boolean;
 begin
   for h : handle_t do
     if h < next_handle & placement[h].epoch = client_epoch &
-       !placement[h].responded then
+       !placement[h].ended then
       return false;
     endif;
   endfor;
@@ -171,13 +169,48 @@ begin
   return false;
 end;
 
+function arm_queued(h : handle_t) : boolean;
+begin
+  for i := 0 to LANE_DEPTH - 1 do
+    if i < ctl_count[placement[h].shard] &
+       ctl_queue[placement[h].shard][i].kind = ARM &
+       ctl_queue[placement[h].shard][i].handle = h then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function cancel_queued(h : handle_t) : boolean;
+begin
+  for i := 0 to CANCEL_MAX - 1 do
+    if i < cxl_count[placement[h].shard] &
+       cxl_queue[placement[h].shard][i].leg = placement[h].leg &
+       cxl_queue[placement[h].shard][i].index = placement[h].index then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A released group cancels every resting leg: its ARM is still queued, its
+-- record owes the cancel, or the cancel is on its way to the shard.
+function cancel_coming(h : handle_t) : boolean;
+var leg : leg_t;
+begin
+  leg := placement[h].leg;
+  return arm_queued(h) | cancel_queued(h) |
+         (leg_record[leg].valid & !leg_record[leg].sent &
+          leg_record[leg].handle = h);
+end;
+
 procedure clear_record(leg : leg_t);
 begin
   leg_record[leg].valid := false;
+  leg_record[leg].sent := false;
   undefine leg_record[leg].shard;
   undefine leg_record[leg].index;
   undefine leg_record[leg].handle;
-  owed[leg] := false;
 end;
 
 procedure free_entry(s : shard_t; e : entry_t);
@@ -193,6 +226,26 @@ begin
   placement[h].ended := true;
   placement[h].responded := true;
   undefine placement[h].index;
+end;
+
+-- Frees the group and answers GROUP_CLOSED
+procedure free_group();
+begin
+  if exists s : shard_t do cxl_count[s] > 0 | cxd_count[s] > 0 endexists then
+    error "group freed while a cancel is unanswered";
+  endif;
+  if leg_live(link_epoch) then
+    error "group freed while one of its legs can still fire";
+  endif;
+  released := false;
+  for l : leg_t do
+    clear_record(l);
+  endfor;
+  releases := 0;
+  link_epoch := link_epoch + 1;
+  client_epoch := client_epoch + 1;
+  close_state := CL_NONE;
+  closing := false;
 end;
 
 -- queues
@@ -260,7 +313,6 @@ begin
   endif;
   cxd_queue[s][cxd_count[s]].leg := leg;
   cxd_queue[s][cxd_count[s]].removed := removed;
-  cxd_queue[s][cxd_count[s]].ahead := fire_count[s];
   cxd_count[s] := cxd_count[s] + 1;
 end;
 
@@ -304,10 +356,10 @@ begin
   endfor;
 
   released := false;
-  undefine winner;
   for l : leg_t do
     clear_record(l);
   endfor;
+  pending := 0;
   close_state := CL_NONE;
   link_epoch := 0;
   releases := 0;
@@ -359,7 +411,7 @@ ruleset h : handle_t do
 endruleset;
 
 rule "client closes the group"
-  !closing & client_epoch < CLOSES & all_responded()
+  !closing & client_epoch < CLOSES & all_ended()
 ==>
 begin
   closing := true;
@@ -443,13 +495,11 @@ ruleset s : shard_t do
     end;
   endruleset;
 
-  -- A cancel that finds its entry fired but not yet sent waits for the fire
-  -- to leave, so that its cancel-done is ordered behind that fire.
+  -- A link cancel is answered at once, removed or not found. It matches a
+  -- resting trigger of the group's leg at its index, which can be a
+  -- replacement of the placement whose record sent it.
   rule "shard takes link cancel"
-    cxl_count[s] > 0 &
-    !(store[s][cxl_queue[s][0].index].used &
-      !store[s][cxl_queue[s][0].index].resting &
-      placement[store[s][cxl_queue[s][0].index].handle].leg = cxl_queue[s][0].leg)
+    cxl_count[s] > 0
   ==>
   var e : entry_t;
       h : handle_t;
@@ -460,8 +510,11 @@ ruleset s : shard_t do
     if store[s][e].used & store[s][e].resting &
        placement[store[s][e].handle].leg = leg then
       h := store[s][e].handle;
-      assert placement[h].epoch = link_epoch & placement[h].leg = leg
+      assert placement[h].epoch = link_epoch & placement[h].leg = leg &
+             released
         "link cancel removed a trigger it did not name";
+      cover "cancel of a fired leg removed its replacement"
+        h != cxl_queue[s][0].handle;
       free_entry(s, e);
       end_placement(h);
       push_cxd(s, leg, true);
@@ -483,41 +536,20 @@ ruleset s : shard_t do
   ==>
   var h : handle_t;
       leg : leg_t;
-      e : entry_t;
   begin
     h := fire_queue[s][0].handle;
     leg := fire_queue[s][0].leg;
-    e := fire_queue[s][0].index;
-
     if released then
-      cover "replaced leg crosses after the other leg released"
-        placement[h].replaced & winner != leg;
-      end_placement(h);
+      cover "replaced leg crosses after the group released"
+        placement[h].replaced;
     else
       if placement[h].epoch != link_epoch then
         error "a leg of a closed group released a child order";
       endif;
       released := true;
-      winner := leg;
       releases := releases + 1;
-      end_placement(h);
-      if leg_record[other(leg)].valid then
-        owed[other(leg)] := true;
-      endif;
-      if leg_record[leg].valid then
-        if leg_record[leg].shard = s & leg_record[leg].index = e then
-          clear_record(leg);
-        else
-          owed[leg] := true;
-        endif;
-      endif;
     endif;
-
-    for i := 0 to CANCEL_MAX - 1 do
-      if i < cxd_count[s] & cxd_queue[s][i].ahead > 0 then
-        cxd_queue[s][i].ahead := cxd_queue[s][i].ahead - 1;
-      endif;
-    endfor;
+    end_placement(h);
     pop_fire(s);
   end;
 
@@ -527,11 +559,10 @@ ruleset s : shard_t do
   var msg : ctl_msg_t;
   begin
     msg := ctl_queue[s][0];
-    if close_state = CL_CANCEL & msg.kind = ARM then
-      error "ARM after the CLOSE took effect";
-    endif;
-
     if msg.kind = ARM then
+      if close_state = CL_CLOSING then
+        error "ARM for a closing group";
+      endif;
       if leg_record[msg.leg].valid &
          placement[leg_record[msg.leg].handle].state = P_RESTING then
         error "ARM replaced the record of a resting leg";
@@ -541,10 +572,10 @@ ruleset s : shard_t do
           outstanding[s] = CANCEL_MAX;
       endif;
       leg_record[msg.leg].valid := true;
+      leg_record[msg.leg].sent := false;
       leg_record[msg.leg].shard := s;
       leg_record[msg.leg].index := msg.index;
       leg_record[msg.leg].handle := msg.handle;
-      owed[msg.leg] := released;
     else
       if leg_record[msg.leg].valid & leg_record[msg.leg].shard = s &
          leg_record[msg.leg].index = msg.index then
@@ -561,22 +592,38 @@ ruleset s : shard_t do
     pop_ctl(s);
   end;
 
+  -- A cancel-done is applied on arrival. One that removed its trigger
+  -- clears the leg's record if that record's cancel was sent.
   rule "link takes a cancel-done"
-    cxd_count[s] > 0 & cxd_queue[s][0].ahead = 0
+    cxd_count[s] > 0
   ==>
+  var leg : leg_t;
   begin
-    if outstanding[s] = 0 then
+    leg := cxd_queue[s][0].leg;
+    if outstanding[s] = 0 | pending = 0 then
       error "cancel-done with no cancel outstanding";
     endif;
     outstanding[s] := outstanding[s] - 1;
+    pending := pending - 1;
+    if cxd_queue[s][0].removed & leg_record[leg].valid &
+       leg_record[leg].sent then
+      clear_record(leg);
+    endif;
     pop_cxd(s);
+    if close_state = CL_CLOSING & pending = 0 then
+      free_group();
+    endif;
   end;
 
 endruleset;
 
+-- A released group owes a cancel for every recorded leg whose cancel has
+-- not been sent, the leg that released included.
 ruleset l : leg_t do
   rule "link sends a cancel"
-    owed[l] & outstanding[leg_record[l].shard] < CANCEL_MAX
+    released & close_state != CL_CLOSING &
+    leg_record[l].valid & !leg_record[l].sent &
+    outstanding[leg_record[l].shard] < CANCEL_MAX
   ==>
   var s : shard_t;
   begin
@@ -586,14 +633,15 @@ ruleset l : leg_t do
     endif;
     cxl_queue[s][cxl_count[s]].leg := l;
     cxl_queue[s][cxl_count[s]].index := leg_record[l].index;
+    cxl_queue[s][cxl_count[s]].handle := leg_record[l].handle;
     cxl_count[s] := cxl_count[s] + 1;
     outstanding[s] := outstanding[s] + 1;
-    clear_record(l);
+    pending := pending + 1;
+    leg_record[l].sent := true;
   end;
 endruleset;
 
--- A CLOSE takes effect once every control message that was queued when it
--- arrived has been admitted.
+-- The CLOSE waits behind every control message queued when it arrived
 rule "link takes CLOSE"
   close_state = CL_SENT
 ==>
@@ -604,40 +652,18 @@ begin
   close_state := CL_BARRIER;
 end;
 
+-- Owed cancels are dropped, sent ones are waited for
 rule "CLOSE takes effect"
   close_state = CL_BARRIER & forall s : shard_t do barrier[s] = 0 endforall
 ==>
 begin
   for l : leg_t do
-    if leg_record[l].valid then
-      owed[l] := true;
-    endif;
-  endfor;
-  close_state := CL_CANCEL;
-end;
-
-rule "link frees the group"
-  close_state = CL_CANCEL &
-  forall l : leg_t do !owed[l] endforall &
-  forall s : shard_t do outstanding[s] = 0 endforall
-==>
-begin
-  if exists s : shard_t do cxl_count[s] > 0 | cxd_count[s] > 0 endexists then
-    error "group freed while a cancel is unanswered";
-  endif;
-  if leg_live(link_epoch) then
-    error "group freed while one of its legs can still fire";
-  endif;
-  released := false;
-  undefine winner;
-  for l : leg_t do
     clear_record(l);
   endfor;
-  releases := 0;
-  link_epoch := link_epoch + 1;
-  client_epoch := client_epoch + 1;
-  close_state := CL_NONE;
-  closing := false;
+  close_state := CL_CLOSING;
+  if pending = 0 then
+    free_group();
+  endif;
 end;
 
 rule "quiet"
@@ -645,8 +671,7 @@ rule "quiet"
   forall s : shard_t do
     cmd_count[s] = 0 & ctl_count[s] = 0 & fire_count[s] = 0 &
     cxl_count[s] = 0 & cxd_count[s] = 0
-  endforall &
-  forall l : leg_t do !owed[l] endforall
+  endforall
 ==>
 begin
 end;
@@ -658,8 +683,16 @@ invariant "no group releases both legs"
   releases <= 1;
 
 invariant "every outstanding cancel is in a channel"
-  forall s : shard_t do
-    outstanding[s] = cxl_count[s] + cxd_count[s]
+  (forall s : shard_t do
+     outstanding[s] = cxl_count[s] + cxd_count[s]
+   endforall) &
+  pending = outstanding[0] + outstanding[1];
+
+invariant "a resting leg of a released group has a cancel coming"
+  released ->
+  forall h : handle_t do
+    (h < next_handle & placement[h].epoch = link_epoch &
+     placement[h].state = P_RESTING) -> cancel_coming(h)
   endforall;
 
 liveness "every CLOSE completes"
