@@ -262,8 +262,8 @@ An OCO group holds two legs, 0 and 1, placed as ordinary triggers with
 ``oco = 1``. The link keeps the group's state. The group is free after
 reset. The first leg's ARM makes it ARMED. The first fire of either leg
 releases the group and gives a child order. From then on the group is
-RELEASED: a fire of the other leg is suppressed, and a resting other leg,
-or one placed later, is cancelled. Each suppressed or cancelled leg gets
+RELEASED: a fire of the other leg is suppressed, a resting other leg is
+cancelled, and so is a leg of either number placed later. Each suppressed or cancelled leg gets
 one OCO_CANCELLED response. Cancelling a leg by CANCEL, or a rejected
 placement, does not end or free the group, so a replaced leg stays bound
 to the group's released state. Only CLOSE frees a group, after every cancel

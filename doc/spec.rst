@@ -311,15 +311,16 @@ GROUP_CLOSED      link to client              The group is free
 A group is in one of three states. It is FREE after reset and after CLOSE
 has finished. It is ARMED once an ARM has been admitted and no fire has
 released it. It is RELEASED once a fire has been admitted, whether or not
-its ARM has arrived. RELEASED is read from the released flag and ARMED from
-the word's armed bit. The closing bit marks an ARMED or RELEASED group whose
-CLOSE is waiting for its cancels.
+its ARM has arrived. RELEASED is read from the released flag, and the word
+keeps the rest: a closing bit, the count of cancels sent and not yet
+answered (pending), and for each leg a recorded bit, a cancel-sent bit and
+the location.
 
 A cancelled or rejected leg does not end the group, and neither does a
-fired or suppressed one. Only CLOSE frees a group, and only once the group
-has no valid leg location, no owed cancel and no pending cancel. A leg that
-is replaced in the same group is therefore still bound to the group's
-released state, and no group releases two child orders between two CLOSEs.
+fired or suppressed one. Only CLOSE frees a group, and only once no cancel
+sent for it is unanswered. A leg that is replaced in the same group is
+therefore still bound to the group's released state, and under the client
+rules of section 5.4 no group releases two child orders between two CLOSEs.
 
 5.3  Transitions
 ----------------
@@ -340,14 +341,14 @@ cannot occur, and the OCO message model treats it as an error.
      - ARM x
      - ARMED
      - Record x's location.
-   * - FREE
+   * - FREE or ARMED
      - fire x
      - RELEASED
      - Child order. Set the released flag and the owed bit.
-   * - FREE
+   * - any
      - DISARM x
-     - FREE
-     - None, since no location is valid.
+     - same
+     - Clear x's record if its location equals the DISARM's.
    * - FREE
      - CLOSE
      - FREE
@@ -355,57 +356,51 @@ cannot occur, and the OCO message model treats it as an error.
    * - ARMED
      - ARM x
      - ARMED
-     - Record x's location. If closing, set the owed bit.
-   * - ARMED
-     - DISARM x
-     - ARMED
-     - Clear x's location if it equals the DISARM's.
-   * - ARMED
-     - fire x
-     - RELEASED
-     - Child order. Set the released flag and the owed bit.
-   * - ARMED
-     - CLOSE
-     - ARMED, closing
-     - Set closing, and the owed bit if a location is valid.
+     - Record x's location, replacing an earlier record of x.
    * - RELEASED
      - ARM x
      - RELEASED
-     - Record x's location and set the owed bit.
-   * - RELEASED
-     - DISARM x
-     - RELEASED
-     - Clear x's location if it equals the DISARM's.
+     - Record x's location and set the owed bit, whichever leg x is.
    * - RELEASED
      - fire x
      - RELEASED
      - Suppress the fire and send OCO_CANCELLED for x.
-   * - RELEASED
-     - CLOSE
-     - RELEASED, closing
-     - Set closing, and the owed bit if a location is valid.
    * - ARMED or RELEASED
-     - cancel sent
+     - owed visit
      - same
-     - Clear the location and add one to pending.
+     - For every recorded leg whose cancel is not yet sent and whose shard
+       has fewer than 4 cancels outstanding, send the cancel, set its
+       cancel-sent bit and add one to pending. Leave the owed bit set
+       while a recorded leg still waits for its window.
    * - ARMED or RELEASED
      - cancel-done x
      - same
-     - Subtract one from pending once the fires ahead of it are admitted.
-   * - ARMED or RELEASED, closing
-     - no location, owed or pending left
+     - Subtract one from pending.
+   * - ARMED or RELEASED
+     - CLOSE
+     - same, closing
+     - Set closing, clear the leg records and drop the owed bit.
+   * - closing
+     - ARM x
+     - same
+     - Ignored. The client rules exclude it.
+   * - closing
+     - pending reaches 0
      - FREE
      - Clear the word and the released flag, send GROUP_CLOSED.
 
-A DISARM clears a location only if it matches, because the DISARM of a
-replaced leg in one shard can be admitted after the ARM of its replacement
-from another shard. A DISARM can also arrive after CLOSE has freed the
-group, where the client sent CLOSE before its CANCELLED came back. It never
-matches a later use of the group, because a trigger at the same location
-comes from the same shard, whose control lane keeps its order.
+A release cancels every recorded leg, the winner's own record included.
+The cancel of the winner's record is answered not found, unless a
+replacement of the winning leg already rests at the same index, in which
+case that replacement is removed with OCO_CANCELLED, as it would be in any
+case once its ARM met the released group. A DISARM clears a record only if
+the location matches, so a late DISARM never clears the record of a later
+placement.
 
-A CLOSE for a group that is already closing waits at the head of the link's
-command queue until the group is FREE, and then finishes at once.
+The link admits a CLOSE only after every control message that was in its
+four control queues when the CLOSE arrived. A CLOSE for a group that is
+already closing waits at the head of the link's command queue until the
+group is FREE, and then finishes at once. At most four CLOSEs wait at once.
 
 5.4  Ordering rules
 -------------------
