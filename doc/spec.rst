@@ -615,57 +615,70 @@ stb_shard, double-trigger   5,921 um2   3,294 um2   110 x 110 um  53.3%
 A shard of 12,100 um2 leaves 6,179 um2 for its cells, and the link of
 7,810 um2 leaves 5,001 um2. The double-trigger revision adds about 8% of
 logic, mostly in the shards, which takes the shard to about 54% in the same
-outline. The final outlines are fixed at RTL freeze from the first
-synthesis. Their figures follow in a later revision of this document.
+outline.
+
+The first synthesis came out larger than the estimates, so the outlines
+were drawn from the synthesized cell area with the scan flops swapped in,
+as the following table shows. Both sides sit on the 0.432 um site grid and
+the 2.16 um grid of rows and M4 tracks. The outlines become final at RTL
+freeze.
+
+==========  ==========  =================  ===============  ==================
+Partition   SRAM area   Cells, synthesis   Outline          Utilization placed
+==========  ==========  =================  ===============  ==================
+stb_shard   5,921 um2   21,135             120.96 x 120.96  48.1%
+stb_link    2,809 um2   27,879             120.96 x 112.32  52.5%
+==========  ==========  =================  ===============  ==================
 
 9.2  Top outline
 ----------------
 
-The top is an L, a 366 x 246 um rectangle with a notch of a third of its
-width and height (122 x 82 um) at the northeast corner, where the
-market-data decoder sits. Its area is 80,032 um2. The first floorplan is
-given in the following table, in um from the lower-left corner.
+The top is an L with a notch of a third of its width and height at the
+northeast corner, where the market-data decoder sits. The plan drew it at
+366 x 246 um around 110 um partitions. Around the synthesized partitions it
+is 398.304 x 265.680 um with the notch from (265.536, 177.120), as the
+following table gives in um from the lower-left corner.
 
 ================  ===========  ==============================================
-Object            Orientation  Box
+Object            Orientation  Lower-left corner
 ================  ===========  ==============================================
-Die               --           (0,0) (366,0) (366,164) (244,164) (244,246)
-                               (0,246)
-u_shard2          R0           (6,6) (116,116)
-u_link            R0           (128,6) (238,77)
-u_shard3          MY           (250,6) (360,116)
-u_shard0          MX           (6,128) (116,238)
-u_shard1          MX           (128,89) (238,199)
-Ingress region    --           (250,116) (360,164)
-North region      --           (128,199) (244,240)
+u_shard2          R0           (6.048, 6.480)
+u_link            R0           (138.672, 6.480)
+u_shard3          MY           (271.296, 6.480)
+u_shard0          MX           (6.048, 138.240)
+u_shard1          R0           (138.672, 129.600)
 ================  ===========  ==============================================
 
-Facing partition edges are 12 um apart and the die edge keeps 6 to 8 um.
-The top's own logic lies only in the channels and in the two regions, which
-border the die edge, so no gap between two partitions exceeds 12 um.
+The channels are 11.664 um between columns and 10.8 um between rows, and
+the die edge keeps 6.048 to 6.48 um. The link is lower than a shard, which
+leaves a strip over u_shard1 for the top's own logic beside the ingress
+region between u_shard3 and the notch. u_shard1 stands unmirrored, unlike
+the plan's MX, so that its commands, responses and updates face that strip
+and not the channel over the link (runs T1 and T2).
 
 9.3  Pins and routing
 ---------------------
 
-Shard ports sit on two edges. Updates, commands and responses are on the
-north edge in R0, and the fire, control, cancel and cancel-done lanes on the
-east edge in R0. The link takes u_shard2 and u_shard0 on its west edge,
-u_shard0 down the channel at x 116 to 128, u_shard3 on its east edge and
-u_shard1 on its north edge, and drives ``ord_*`` from its south edge.
-Updates enter the top on the notch's two inner edges near the inner corner
-(244,164) into the ingress region, and go to u_shard3 and u_shard1 directly
-and to u_shard0 and u_shard2 through the channels. Commands and responses
-enter on the west edge and use the channel at y 116 to 128. Child orders,
-AHB, clocks and resets are on the south edge, and the scan ports on the
-north edge.
+Shard ports sit on two edges in R0. The north edge carries, west to east,
+commands, responses, clock and scan, and updates. The fire, control, cancel
+and cancel-done lanes sit at the north end of the east edge. The link takes
+the lanes of u_shard0 and u_shard2 on its west edge and those of u_shard1
+and u_shard3 on its east edge, commands and responses at the west end of
+its north edge, and drives ``ord_*`` from its south edge. The plan put
+u_shard1's lanes on the link's north edge. They moved to the east edge
+because that channel also carried u_shard1's own ports, and the move halved
+the top's congestion (run T2). Updates enter the top on the notch's two
+inner edges near the inner corner. Commands and responses enter on the
+west edge, child orders, AHB, clocks and resets on the south edge, and the
+scan ports on the north edge.
 
 Partitions route on M1 to M6 and the top adds M7. M7 runs vertically, so the
 top crosses a partition only from north to south, and every east-west bus
 uses a channel. At the pitches of M2 (seven tracks per 270 nm cell row), M4
 (48 nm) and M6 (64 nm), a 12 um channel has about 750 horizontal tracks, and
 about 670 remain usable after rails and straps. A channel is planned for at
-most 60% of those, about 400 wires. The west channel load is derived from
-the partition port widths in the following table.
+most 60% of those, about 400 wires. The west channel load of the plan is
+derived from the partition port widths in the following table.
 
 ==============================  ==========================  =======
 Bus                             Wires                       Count
@@ -677,13 +690,18 @@ Response bus, merged            64 data, 1 valid, 1 credit  66
 Total                                                       278
 ==============================  ==========================  =======
 
-This is about 300 wires with the bus controls, 45% of the usable tracks.
-The responses of u_shard1, u_shard3 and the link are merged east of x 128.
+The plan merges the responses of u_shard1, u_shard3 and the link east of
+x 128, so that only one response bus enters the west channel. The RTL
+merges all five sources in one unit, so the channel between u_shard2 and
+u_shard0 carries three more response buses, about 420 wires against about
+460 tracks after the router's reserve, and the top's global route still
+overflows (section 11 and the run records). Splitting the merge is open.
 
-SRAMs sit on partition edges away from the port edges, with their pins
-(all on the macro's left edge, on M4) facing the logic that reads them, and
-the row SRAMs nearest the compare logic. Every edge of the link carries
-ports, so the position of its group SRAMs is set with its first floorplan.
+SRAMs sit on partition edges away from the port edges where the edges
+allow, with their pins (all on the macro's left edge, on M4) facing the
+logic that reads them, and the row SRAMs nearest the compare logic. Every
+edge of the link carries ports, so its four group SRAMs stand along the
+south edge, two on each side of the child-order pins.
 
 9.4  Clock distribution
 -----------------------

@@ -30,15 +30,19 @@ set sram_places {
     fakeram_256x64  3  R0  104.220  0.000
 }
 
-# Pins: u_shard2 and u_shard0 west, u_shard3 east, u_shard1 north, child
-# orders south
+# Pins: u_shard2 and u_shard0 west, u_shard3 and u_shard1 east, child
+# orders south. Each lane group sits on the stretch of its edge nearest the
+# shard that drives it, so that no two lane buses cross in a channel: u_shard0
+# comes down the west channel above u_shard2, and u_shard1 down the east
+# channel above u_shard3. Commands and responses take the west end of the
+# north edge, nearest the merge.
 set pin_groups {
-    left:45-110   {fire2_* ctl2_* cxl2_* cxd2_*}
-    left:45-110   {fire0_* ctl0_* cxl0_* cxd0_*}
-    right:45-110  {fire3_* ctl3_* cxl3_* cxd3_*}
-    top:2-119     {fire1_* ctl1_* cxl1_* cxd1_*}
-    top:2-119     {clk rst_n sts_ready scan_en scan_in* scan_out*}
-    top:2-119     {cmd_* rsp_*}
+    left:80-110   {fire0_* ctl0_* cxl0_* cxd0_*}
+    left:45-78    {fire2_* ctl2_* cxl2_* cxd2_*}
+    right:78-110  {fire1_* ctl1_* cxl1_* cxd1_*}
+    right:45-76   {fire3_* ctl3_* cxl3_* cxd3_*}
+    top:2-40      {cmd_* rsp_*}
+    top:42-119    {clk rst_n sts_ready scan_en scan_in* scan_out*}
     bottom:49-72  {ord_*}
 }
 

@@ -31,15 +31,19 @@ set sram_places {
     fakeram7_64x256  1  R0  87.696  0.000
 }
 
-# Pins: updates, commands and responses north, lanes to the link east
+# Pins: updates, commands and responses north, lanes to the link east. On
+# the north edge commands and responses take the west end, nearest the
+# router and merge of the top, and updates the east end, nearest the notch.
+# The lanes take the north end of the east edge, so that u_shard0, which
+# stands mirrored, reaches the link by the shortest way.
 set pin_groups {
-    top:4-117    {clk rst_n sts_ready scan_en scan_in* scan_out*}
-    top:4-117    {upd_valid upd_data* upd_credit}
-    top:4-117    {cmd_valid cmd_data* cmd_credit}
-    top:4-117    {rsp_valid rsp_data* rsp_credit}
-    right:52-117 {fire_valid fire_data* fire_credit}
-    right:52-117 {ctl_valid ctl_data* ctl_credit}
-    right:52-117 {cxl_valid cxl_data* cxd_valid cxd_data*}
+    top:4-40     {cmd_valid cmd_data* cmd_credit}
+    top:42-60    {rsp_valid rsp_data* rsp_credit}
+    top:62-80    {clk rst_n sts_ready scan_en scan_in* scan_out*}
+    top:84-117   {upd_valid upd_data* upd_credit}
+    right:90-117 {fire_valid fire_data* fire_credit}
+    right:90-117 {ctl_valid ctl_data* ctl_credit}
+    right:90-117 {cxl_valid cxl_data* cxd_valid cxd_data*}
 }
 
 # ----------------------------------------------------------------------------

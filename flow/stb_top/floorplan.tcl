@@ -30,6 +30,32 @@ foreach {name orientation x y} $partition_places {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 
+# Necks: rows are cut back to the edges of each box, so that no cell and no
+# tap lands there, and the taps close the new row ends.
+set units [$block getDbUnitsPerMicron]
+foreach {x0 y0 x1 y1} $neck_boxes {
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+        set site  [$row getSite]
+        set pitch [$row getSpacing]
+        set name  [$row getName]
+        lassign [$row getOrigin] row_x row_y
+        set orient [$row getOrient]
+        set sites_left  [expr {($x0 - $row_x) / $pitch}]
+        set right_x     [expr {$row_x + (($x1 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+        set sites_right [expr {([$box xMax] - $right_x) / $pitch}]
+        odb::dbRow_destroy $row
+        if {$sites_left > 0} {
+            odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $sites_left $pitch
+        }
+        if {$sites_right > 0} {
+            odb::dbRow_create $block ${name}_e $site $right_x $row_y $orient HORIZONTAL $sites_right $pitch
+        }
+    }
+}
+
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

@@ -20,6 +20,7 @@ if {$stage eq "grt"} {
     set_clock_wires
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
     set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+    set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 
     global_route -congestion_report_file $build_dir/grt/congestion.rpt -verbose
     report_overflow $build_dir/grt/congestion.rpt
@@ -34,8 +35,8 @@ if {$stage eq "grt"} {
     repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 5
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/grt/congestion.rpt
-    report_overflow $build_dir/grt/congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repaired.rpt
+    report_overflow $build_dir/grt/congestion_repaired.rpt
 
     estimate_parasitics -global_routing
     report_stage $level grt

@@ -42,13 +42,16 @@ set core_notch_y [expr {$notch_y - 0.27}]
 set core_outline [list 0 0  $die_width 0  $die_width $core_notch_y  $notch_x $core_notch_y \
                        $notch_x $die_height  0 $die_height]
 
-# Partitions, lower-left corners of the placed boxes
+# Partitions, lower-left corners of the placed boxes. u_shard1 stands
+# unmirrored, so that its commands, responses and updates face the strip
+# along the north edge, which meets the notch, and leave the channel over
+# u_link to the link's own buses.
 set partition_places {
     u_shard2  R0    6.048    6.480
     u_link    R0  138.672    6.480
     u_shard3  MY  271.296    6.480
     u_shard0  MX    6.048  138.240
-    u_shard1  MX  138.672  129.600
+    u_shard1  R0  138.672  129.600
 }
 
 # Rows reach the partition edges, so that every channel holds cells. The
@@ -58,11 +61,21 @@ set macro_halo    0.0
 set row_min_width 1.0
 set tap_distance  25
 
-# Pins on straight edges: commands and responses west, in the channel
-# between u_shard2 and u_shard0; child orders south under u_link; AHB,
-# clocks and resets south under u_shard2; test north.
+# Necks kept free of cells: the east half of the channel between u_shard2
+# and u_shard0 and its junction with the west vertical channel. The buses
+# between the west and the east partitions pass here, and cells would take
+# the M2 tracks and split the buses into repeater branches.
+set neck_boxes {
+     70.000  127.440  127.008  138.240
+    127.008  118.800  138.672  138.240
+}
+
+# Pins on straight edges: commands and responses west, beside u_shard0, so
+# that the router and merge stand clear of the channel between u_shard2 and
+# u_shard0; child orders south under u_link; AHB, clocks and resets south
+# under u_shard2; test north.
 set pin_groups {
-    left:100-170   {cmd_* rsp_*}
+    left:150-250   {cmd_* rsp_*}
     bottom:140-258 {ord_*}
     bottom:8-126   {clk rst_n hclk hresetn h*}
     top:8-258      {scan_en test_mode scan_in* scan_out*}
@@ -77,6 +90,12 @@ set update_pitch 0.192
 
 set min_layer M2
 set max_layer M7
+
+# Above M3 the top's wires are long runs through the channels, with few cell
+# pins to reach, so the global router keeps back a smaller share of those
+# tracks than at the partitions.
+set upper_layers     M4-M7
+set upper_adjustment 0.10
 
 # ----------------------------------------------------------------------------
 # Placement
