@@ -300,12 +300,12 @@ Offset   Name         Access  Description
 
 Writes to read-only registers are ignored and end OKAY. Counters are 32
 bits and wrap. Sequence saturation (STATUS bit 1) holds until the next core
-reset, even if SEQ_LO is written. Core reset clears the counters, CTRL and the
-sequence counter. An access to a core register while the core is in reset
+reset, even if SEQ_LO is written. Core reset clears the counters and the
+sequence counter and sets CTRL to its reset value. An access to a core register while the core is in reset
 or in its sweep, or one that is waiting for the core when the core enters
-reset, ends with a two-cycle ERROR response and has no effect. A write and
-a core event that change the same counter on one edge give the written
-value.
+reset, ends with a two-cycle ERROR response and has no effect. A SEQ_LO write
+and a placement that reach the sequence counter on one edge give the
+written value.
 
 9  Resets and sweep
 ===================
