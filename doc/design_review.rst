@@ -20,8 +20,8 @@ work that changes the architecture is reviewed the same way and added here.
 2  Findings
 ===========
 
-The findings are listed in the following table. A cover marked planned has
-not run yet, and its result is added when it has.
+The findings are listed in the following table. Each cover names the run
+that last exercised it (the run records list them) and its result.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ not run yet, and its result is added when it has.
      - The group word keeps the state and an 18-bit location per leg. A
        link cancel names row, side, index, group and leg, and the shard
        checks group and leg in the store entry.
-     - cancel (planned), OCO message model (planned)
+     - cancel (passes, run B3), OCO message model (passes)
    * - DR-02
      - A cancel to a leg whose fire is still queued finds nothing, the
        group is freed and reused, and the queued fire then releases it, so
@@ -48,30 +48,32 @@ not run yet, and its result is added when it has.
      - Every cancel is answered by a cancel-done, and a group is freed only
        after both legs have ended and every cancel sent for it has been
        answered. RC-1 replaced this with an explicit CLOSE. Under CLOSE the
-       case stays closed only because a cancel-done never overtakes a fire
-       of its shard (Guiyang-STB specification, section 5.4).
-     - oco (planned), OCO message model (planned)
+       case stays closed because a client sends CLOSE only after every leg
+       of the group has had its final outcome (Guiyang-STB specification,
+       section 5.4), and a queued fire has none yet.
+     - oco (passes, run B3), OCO message model (passes; a client that
+       closes before the final outcome fails it)
    * - DR-03
      - Prints on three instruments of one shard in three cycles each cross
        8 slots, and 24 fires meet a queue of 16.
      - High
      - An index queue with a whole batch reserved for each update in
        flight and the unused part returned at compare, sized by RC-6.
-     - full (planned), workload (planned)
+     - full, workload (pass, run B3)
    * - DR-04
      - OCO placements at half a leg per cycle take the single admission
        slot with their arms, and child orders fall to 0.5 per cycle.
      - Medium
      - Control messages take a second admission lane beside the fire lane,
        with a same-group compare between the two.
-     - rate (planned), link admission model (planned)
+     - rate, workload (pass, run B3), link admission model (passes)
    * - DR-05
      - With a 32-bit sequence compared modulo 2^32, a trigger placed
        2^31 + 0x20 placements after a resting one is taken as older.
      - Medium
      - A 38-bit sequence compared unsigned, a saturating counter and
        placements rejected with SEQ_SATURATED once it has saturated.
-     - seq (planned)
+     - seq (passes, run B3)
    * - DR-06
      - With a shard's fire queue full and ord_ready low, an OCO arm has no
        room. Dropping it breaks suppression, and holding the command stalls
@@ -80,7 +82,7 @@ not run yet, and its result is added when it has.
      - Arm and disarm travel on a credited control lane, an OCO placement
        issues only with a control credit, and link cancels have an issue
        slot of their own.
-     - oco (planned), OCO message model (planned)
+     - oco, full (pass, run B3), OCO message model (passes)
    * - DR-07
      - A core reset during a waiting AHB write returns OKAY for a write that
        never happened, and a registered ready is still 1 on the edge where
@@ -89,7 +91,7 @@ not run yet, and its result is added when it has.
      - rst_n clears only the bridge's core half, and such an access ends
        with ERROR and no effect. Each ready is cleared one stage ahead of
        the logic that it guards.
-     - reset_core, reset_bus, reset_both (all planned)
+     - reset_core, reset_bus, reset_both, regs (pass, run B3)
    * - DR-08
      - The west channel had to carry 622 wires against 462, which is 60% of
        770 tracks, and only about 670 tracks remain after rails and straps.
@@ -97,7 +99,7 @@ not run yet, and its result is added when it has.
      - One shared update bus, one shared command bus, and the responses of
        u_shard1, u_shard3 and the link merged east of x 128, about 300
        wires in all.
-     - global route of stb_top (planned)
+     - global route of stb_top (fails, runs T1 to T3: open)
    * - DR-09
      - Row SRAM data sampled inside the compare cycle left the SRAM path
        3 ps of slack before OCV, and a 10% derate on typical-only SRAM views
@@ -105,7 +107,8 @@ not run yet, and its result is added when it has.
      - High
      - The row SRAM output is registered, the loop runs from row register
        to row register, and SRAM delays at SS are stated as estimates.
-     - placed timing of stb_shard, base and double-trigger (planned)
+     - placed timing of stb_shard, base revision (row loop +218.9 ps over
+       the reserve, run P2); double-trigger revision not built
    * - DR-10
      - With a skid register on ord at the top and the SRAM output register,
        one crossed trigger in a far shard took 19 cycles.
@@ -113,7 +116,7 @@ not run yet, and its result is added when it has.
      - Child orders leave from the link's output register straight to the
        ord ports, transport is one stage each way, and the budget is 15 of
        18 cycles.
-     - latency (planned)
+     - latency (15 cycles in every shard, run B3)
    * - DR-11
      - Counting macros in utilization, 8% more logic takes the shard to
        51.4% instead of 54%, and the first floorplan left a 68 um gap
@@ -122,14 +125,15 @@ not run yet, and its result is added when it has.
      - Utilization is cell area over the area less macros, the shard is
        about 12,100 um2 and the link about 7,800 um2, and every facing gap
        is 12 um.
-     - floorplan check in CI (planned)
+     - floorplan check in CI (passes, run P2)
    * - DR-12
      - About 4,000 top flip-flops on the planned 4 chains give 1,000 per
        chain against a limit of about 700.
      - Medium
      - Each level's chain count is set from its first synthesis and frozen
        with the pins.
-     - scan shift simulation, chain-length check in CI (both planned)
+     - chain-length check in CI (passes, run P2); scan shift simulation
+       (not written)
    * - RC-1
      - Leg B is cancelled and placed again in the same group, A releases,
        and the new B arms a group that the old rule had freed when both
@@ -137,7 +141,7 @@ not run yet, and its result is added when it has.
      - High
      - A cancelled or rejected leg does not end the group. Only an explicit
        CLOSE frees it, after every cancel sent for it has been answered.
-     - oco (planned), OCO message model (planned)
+     - oco (passes, run B3), OCO message model (passes)
    * - RC-2
      - Arms for released groups need a cancel to a shard whose cancel
        channel is full, while that shard's cancel-done waits for a
@@ -146,7 +150,7 @@ not run yet, and its result is added when it has.
      - Cancel-done has a return lane of its own, the link bounds
        outstanding cancels to 4 per shard and always takes cancel-done, and
        an arm for a released group only marks an owed cancel.
-     - OCO message model (planned), oco (planned)
+     - OCO message model (passes), oco, rate (pass, run B3)
    * - RC-3
      - A late client cancel removes another client's trigger that has
        reused the store index.
@@ -154,14 +158,14 @@ not run yet, and its result is added when it has.
      - A client cancel names index and handle and removes the trigger only
        if its store entry holds that handle. Otherwise it answers
        NOT_FOUND.
-     - cancel (planned)
+     - cancel (passes, run B3)
    * - RC-4
      - An empty bid side, sent as a price of 0 or all ones, fires every
        sell stop of the instrument.
      - High
      - The market update has a present bit per side, carried to the
        shards, and an absent side fires nothing.
-     - sides (planned)
+     - sides (passes, run B3)
    * - RC-5
      - Cancels to one shard halve the child-order rate, because a
        single-port row SRAM removes one leg per two cycles and a full cancel
@@ -169,13 +173,13 @@ not run yet, and its result is added when it has.
      - Medium
      - One owed-cancel bit per group is set at release and cleared when the
        cancel is sent, so a full channel or a busy bank never holds a fire.
-     - rate (planned), link admission model (planned)
+     - rate (passes, run B3), link admission model (passes)
    * - RC-6
      - With 3 x 2 x SLOTS entries reserved in batches, only two updates
        issue in three cycles while fired indices drain.
      - Medium
      - The index queue has 4 x 2 x SLOTS entries.
-     - full (planned), workload (planned)
+     - full, workload (pass, run B3)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

@@ -139,7 +139,9 @@ PLACE
   The top stamps the next placement sequence on the command and routes it to
   the instrument's shard. The shard inserts the trigger into the row of its
   side in stop-price order and allocates a store entry, then answers
-  ACCEPTED with the store index. A full row (SLOTS triggers) gives REJECTED
+  ACCEPTED with the store index. The index is the lowest one that is free,
+  so in a shard with no fire or cancel in flight successive placements take
+  0, 1, 2 and so on, and a removed trigger's index is the next one taken. A full row (SLOTS triggers) gives REJECTED
   with reason ROW_FULL, and a full store (512 triggers) reason STORE_FULL.
   Once the sequence counter has reached 2^38 - 1, every placement is
   rejected with reason SEQ_SATURATED until the next core reset, so at most

@@ -79,7 +79,8 @@ Bits        Name         Description
 
 The store holds one 128-bit entry per trigger in two fakeram_256x128 banks,
 selected by index bit 8. An entry is allocated at placement from a 512-bit
-free map and freed when its fire leaves the shard or its slot is removed.
+free map, the lowest free index as the map stood a cycle earlier, and freed
+when its fire leaves the shard or its slot is removed.
 The entry fields are given in the following table.
 
 ==========  ===========  =================================================
