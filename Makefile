@@ -129,8 +129,9 @@ ci-flow:
 CI_OUT := $(BUILD)/ci
 
 # Limits against their locked copies, the design descriptions and the bench
-# of every level, the mutants, the shard through global placement with its
-# proof, the floorplan check and early sign-off of every placed level
+# of every level, the mutants and coverage, the shard through global
+# placement with its proof, the floorplan checks and early sign-off of
+# every level
 .PHONY: ci ci-bench ci-mutants ci-early
 ci: ci-bench ci-mutants ci-flow ci-early
 	$(MAKE) --no-print-directory fpcheck-stb_shard STAGE=gpl
@@ -143,7 +144,7 @@ ci-bench:
 	done
 
 ci-mutants:
-	signoff run signoff/stb_top.toml --only mutants --out $(CI_OUT)/stb_top-mutants
+	signoff run signoff/stb_top.toml --only mutants,coverage --out $(CI_OUT)/stb_top-mutants
 
 # The top is placed only around routed partitions, so CI holds its
 # constraints on the synthesized netlist.

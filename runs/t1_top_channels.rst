@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. t1_top_channels.rst    Runs T1 and T2, top channel congestion
+.. ===========================================================================
+
+==========================================
+T1, T2  Top channel congestion
+==========================================
+
+The top was placed and given its clock tree (setup +100.2 ps, hold
++5.05 ps, 1,366 hold buffers, 16,248 cells), and global routing then
+stopped with 28,977 of overflow (M2 9,491, M4 10,157, M6 9,029), all on the
+horizontal layers, tightest at 183% at (124, 125). After the RTL update of
+S1 the same stage gave 42,034 (M2 13,694, M4 14,718, M6 13,170).
+
+The channel between u_link (top edge at y 118.8 um) and u_shard1 (bottom
+edge at 129.6 um) is 10.8 um high. 670 nets cross x = 200 um there, 497 of
+them the top's own (repeater chains of the transport stages between the
+shards and the link), 105 to u_shard1 and 30 to u_link. u_link has 331
+pins on its north edge and u_shard1 288 on its mirrored north edge, both
+facing that channel. M7 runs north to south only, so no east-west wire can
+leave the channels.
+
+A trial in a copy of the tree moved u_shard1's lanes to the link's east
+edge. The link still routed clean, and the top's congestion halved, as the
+following table shows.
+
+========================================  ==========  ==================
+u_shard1's lanes into the link            Congestion  Tightest gcell
+========================================  ==========  ==================
+North edge (the plan)                     42,034      177% at (124, 76)
+East edge (trial)                         21,484      160% at (115, 125)
+========================================  ==========  ==================
+
+What remains sits in the channel between u_shard2 and u_shard0 and where
+it meets the west channel: the lanes of u_shard0 and u_shard2 into the
+link's west edge, commands and responses from the west edge, and the
+updates to u_shard0 and u_shard2. The plan merges the responses of
+u_shard1, u_shard3 and the link east of x 128 before they enter the west
+channel, while the RTL merges all five sources in one place near the west
+edge. The floorplan and pin edges of the top, and that merge, are open.
+Detailed routing of the top was not started.
+
+A series of floorplan tries followed (run T3), each judged at the top's
+first global route, with the results in the following table.
+
+================================================  ==========  ===============
+Try                                               Congestion  Tightest gcell
+================================================  ==========  ===============
+Start (T2)                                        42,034      177%
+Link and shard pin groups moved                   21,937      172%
+Rows cut out of the S2-S0 channel (first cut)     25,169      rejected
+u_shard1 unmirrored (R0)                          21,657      170%
+Top command and response ports further north     20,052      171%
+Merge held in the west margin                     no route    2,705%
+Shard commands and responses at the east end      no route    548%
+Pins, R0, ports and channel necks together        16,114      154%
+The same with 10% reserve on M4 to M7 (kept)      5,649       142%
+Junction neck extended north                      5,750       140%
+Merge held in the vertical channel                44,996      910%
+================================================  ==========  ===============
+
+Nearly all of the 16,114 lay inside the router's track reserve, so the
+kept state lowers the reserve on M4 to M7. Its placed setup is -2.35 ps on
+the rst_n input path, +97.3 ps after the clock tree with +5.56 ps of hold.
+Repair after the global route brought setup from -279.4 ps to +20.5 ps,
+but added 6,220 buffers, left one hold end at -63.1 ps, and the second
+routing pass gave up with 17,962 of congestion. The worst paths lay inside
+the response merge, whose cells spread across the junction of the two
+channels. The channel between u_shard2 and u_shard0 carries about 420 bus
+wires (the command bus, the update bus and three response buses) against
+about 460 tracks after the reserve. Merging the responses of u_shard1,
+u_shard3 and the link east of the link, as the plan intends, takes about
+120 wires out of it; that needs the merge split in the RTL and is open.
