@@ -34,6 +34,7 @@ L3     stb_link    sign-off     +188.7    0          +4.4      0            0   
 T2     stb_top     global rt.   +154.4    0          +5.1      42,034       --     2,792       8a3ddc8
 T3     stb_top     global rt.   +20.5     --         -63.1     17,962       --     --          09a734a
 R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
+L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
 
 Synthesis slack (S1) is the synthesis tool's own estimate before
@@ -51,7 +52,11 @@ pins of run T3: 27 checks passed, among them the bench, gate-level runs,
 coverage (100% of lines and branches), mutants (93.3% of the draw over all
 modules, 80% of the control draw), power (41.9 mW) and IR drop (0.196%
 against 1.5%). Only the record check failed, because no row of the shard
-had been recorded yet.
+had been recorded yet. L4 is the link's whole run on the same bench: 26
+checks passed, with coverage at 100% of lines and branches, power 34.8 mW
+and IR drop 0.200%. The mutants caught 80% of the draw over all modules
+(24 of 30, against 85%) and 90% of the control draw, and the record check
+failed as at the shard.
 
 2  Records
 ==========

@@ -19,10 +19,10 @@ row SRAMs and store SRAMs along the south edge).
 
 The design is **not signed off**. The shard partition passes every check
 of its whole sign-off run except the record of its figures (run R8). The
-link partition reaches GDS with every layout, timing and deck check
-passing (run L3). The top is placed and has its clock tree, but its global
-route still overflows in the channels (run T3), so it has no GDS and no
-whole sign-off run. RTL freeze is not declared. The figures below come
+link partition passes every check of its whole run except the mutants
+(24 of 30 caught, against a bar of 85%) and the record (run L4). The top
+is placed and has its clock tree, but its global route still overflows in
+the channels (run T3), so it has no GDS and no whole sign-off run. RTL freeze is not declared. The figures below come
 from the runs in `runs/index.rst`, at the commits named there, and the
 bench figures from run B3 at commit 759b603.
 
@@ -31,8 +31,8 @@ the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +188.7 (extracted); top +97.3 after its clock tree | R8, L3, T3 |
-| Hold at FF | >= 0 ps | shard +4.8, link +4.4 | R8, L3 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2 (extracted); top +97.3 after its clock tree | R8, L4, T3 |
+| Hold at FF | >= 0 ps | shard +4.8, link +3.1 | R8, L4 |
 | Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
 | Updates per 1,000 cycles | >= 1,000 | 1,000 | B3 |
 | Child orders per 1,000 cycles | >= 1,000 | 1,000 | B3 |
@@ -41,8 +41,8 @@ the following table.
 | Partition utilization (cells over area less SRAMs) | 50% | shard 48.1% placed, 51.4% routed; link 52.5% placed | P2, R8 |
 | Channels between partitions | <= 12 um | 11.664 and 10.8 um | P2 |
 | SLVT share | <= 35% | shard 2.9%, link 6.1%, top 3.6% | P2 |
-| Static IR drop per level | <= 1.5% | shard 0.196%; link and top not judged yet | R8 |
-| DRC and LVS | clean | shard and link clean; top not routed | R8, L3 |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R8, L4 |
+| DRC and LVS | clean | shard and link clean; top not routed | R8, L4 |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,135 / 27,879 / 11,762 after synthesis | S1 |
 
 Every miss stands in `signoff/pending` with its figure.
