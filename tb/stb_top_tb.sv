@@ -1497,6 +1497,56 @@ module stb_top_tb;
         if (!released(b) || !suppressed(a))
             fail("one shard, two updates: the leg of the earlier update must release");
 
+        // link responses backed up: suppressed fires and CLOSEs with rsp_ready low for long stretches
+        begin
+            int first_legs[$], second_legs[$], closes[$], rows[$];
+            for (int s = 0; s < 4; s++)
+                for (int r = 48; r < 64; r++) begin
+                    rows.push_back(instr_at(s, r));
+                    wait_settled(instr_at(s, r));
+                end
+            foreach (rows[k])
+                for (int j = 0; j < 3; j++) begin
+                    int group = 600 + 3 * k + j;
+                    first_legs.push_back(place(rows[k], 0, urange(0, 1), 1005 + j, 1, group, j % 2));
+                    second_legs.push_back(place(rows[k], 0, urange(0, 1), 1001 + j, 1, group, 1 - j % 2));
+                end
+            foreach (first_legs[k]) begin
+                expect_final(first_legs[k], RSP_ACCEPTED);
+                expect_final(second_legs[k], RSP_ACCEPTED);
+            end
+            rsp_mode = 1;
+            foreach (rows[k])
+                push_md(make_tob(rows[k], 1, 900, 1, 1010));
+            wait_cycles(300);
+            rsp_mode    = 2;
+            rsp_percent = 30;
+            wait_cycles(150);
+            rsp_mode = 1;
+            wait_cycles(200);
+            rsp_mode    = 2;
+            rsp_percent = 50;
+            wait_quiet(3000);
+            foreach (first_legs[k])
+                if (!released(first_legs[k]) || suppressed(first_legs[k]) ||
+                    released(second_legs[k]) || !suppressed(second_legs[k]))
+                    fail($sformatf("backed-up link responses: group %0d gave a wrong outcome", 600 + k));
+            rsp_mode = 1;
+            foreach (rows[k])
+                for (int j = 0; j < 3; j++) begin
+                    closes.push_back(next_handle + 1);
+                    close_group(600 + 3 * k + j, rows[k], rows[k]);
+                end
+            wait_cycles(200);
+            rsp_mode    = 2;
+            rsp_percent = 20;
+            wait_quiet(3000);
+            foreach (closes[k])
+                if (!final_rsp.exists(closes[k]) || rsp_code(final_rsp[closes[k]]) != RSP_CLOSED)
+                    fail($sformatf("backed-up link responses: no GROUP_CLOSED for group %0d", 600 + k));
+            rsp_mode = 0;
+        end
+
         // random OCO-heavy mix with stalls on both output streams
         group_first = 200;
         group_last  = 260;
@@ -1515,6 +1565,17 @@ module stb_top_tb;
     // ------------------------------------------------------------------------
     // full: rows, store, queues and backpressure
     // ------------------------------------------------------------------------
+
+    // Placements into a shard with no fire or cancel in flight take the
+    // lowest free store indices in order.
+    function automatic void expect_indices(int handles[$], int first, string what);
+        foreach (handles[k])
+            if (!accepted_index.exists(handles[k]) || accepted_index[handles[k]] != first + k) begin
+                fail($sformatf("store index, %s: placement %0d took %0d, expected %0d", what, k,
+                               accepted_index.exists(handles[k]) ? accepted_index[handles[k]] : -1, first + k));
+                return;
+            end
+    endfunction
 
     task automatic test_full();
         int handles[$], more[$], legs[$], h;
@@ -1536,6 +1597,7 @@ module stb_top_tb;
                     handles.push_back(place(instr_at(2, r), side, 0, side == 0 ? 900000 + k : 10 + k));
         foreach (handles[k])
             expect_final(handles[k], RSP_ACCEPTED);
+        expect_indices(handles, 0, "fresh shard");
         place_expect(h, instr_at(2, 63), 1, 0, 10, 0, 0, 0, RSP_REJECTED, WHY_STORE_FULL);
         place_expect(h, instr_at(2, 0), 0, 0, 900100, 0, 0, 0, RSP_REJECTED, WHY_ROW_FULL);
         place_expect(h, instr_at(2, 1), 1, 0, 5, 1, 78, 1, RSP_REJECTED, WHY_ROW_FULL);
@@ -1546,6 +1608,22 @@ module stb_top_tb;
             more.push_back(place(instr_at(2, 63), 0, 0, 900000 + k));
         foreach (more[k])
             expect_final(more[k], RSP_ACCEPTED);
+        expect_indices(more, 5 * 2 * SLOTS, "after the fires of row 5");
+        place_expect(h, instr_at(2, 62), 1, 0, 10, 0, 0, 0, RSP_REJECTED, WHY_STORE_FULL);
+
+        // removed entries are taken again lowest first, in both banks
+        cancel_expect(handles[300], instr_at(2, 300 / (2 * SLOTS)), 0, RSP_CANCELLED);
+        cancel_expect(handles[256], instr_at(2, 256 / (2 * SLOTS)), 0, RSP_CANCELLED);
+        cancel_expect(handles[3], instr_at(2, 0), 0, RSP_CANCELLED);
+        more.delete();
+        more.push_back(place(instr_at(2, 0), 0, 0, 900010));
+        more.push_back(place(instr_at(2, 18), 0, 0, 900010));
+        more.push_back(place(instr_at(2, 21), 0, 0, 900010));
+        foreach (more[k])
+            expect_final(more[k], RSP_ACCEPTED);
+        if (accepted_index[more[0]] != 3 || accepted_index[more[1]] != 256 || accepted_index[more[2]] != 300)
+            fail($sformatf("store index: freed 3, 256 and 300 were taken as %0d, %0d and %0d",
+                           accepted_index[more[0]], accepted_index[more[1]], accepted_index[more[2]]));
         place_expect(h, instr_at(2, 62), 1, 0, 10, 0, 0, 0, RSP_REJECTED, WHY_STORE_FULL);
 
         // DR-03: three back-to-back updates in one shard, each crossing full rows
@@ -2009,6 +2087,7 @@ module stb_top_tb;
         int result, h, g, a, b, rows[$];
         longint before_md, before_cmd;
         bit [7:0] bad_offsets[7] = '{8'h14, 8'h18, 8'h1C, 8'h60, 8'h80, 8'hFC, 8'h02};
+        bit [7:0] misaligned[6] = '{8'h05, 8'h06, 8'h0D, 8'h0E, 8'h0F, 8'h11};
         init_prices();
 
         expect_read(REG_ID, ID_VALUE, "ID");
@@ -2070,6 +2149,42 @@ module stb_top_tb;
                 fail($sformatf("DR-07: write of offset 0x%02h gave %0d, expected ERROR", bad_offsets[k], result));
         end
         expect_read(REG_CTRL, 32'h1, "CTRL after refused writes");
+
+        // refused accesses to core registers change nothing
+        load_sequence({6'h0, 32'h0123_4567});
+        expect_write(REG_SEQ_HI, 32'h15, "SEQ_HI staging before refused writes");
+        for (int size = 0; size < 8; size++) begin
+            if (size == 2)
+                continue;
+            ahb_transfer(1, {24'd0, REG_SEQ_LO}, 32'hA5A5_0000 | size, 3'(size), value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: SEQ_LO write with hsize %0d gave %0d, expected ERROR", size, result));
+            ahb_transfer(1, {24'd0, REG_SEQ_HI}, 32'h3F, 3'(size), value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: SEQ_HI write with hsize %0d gave %0d, expected ERROR", size, result));
+            ahb_transfer(1, {24'd0, REG_CTRL}, 32'h0, 3'(size), value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: CTRL write with hsize %0d gave %0d, expected ERROR", size, result));
+            ahb_transfer(0, {24'd0, REG_SEQ_LO}, 0, 3'(size), value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: SEQ_LO read with hsize %0d gave %0d, expected ERROR", size, result));
+        end
+        foreach (misaligned[k]) begin
+            reg_write(misaligned[k], 32'h5A5A_0000 | k, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: write of offset 0x%02h gave %0d, expected ERROR", misaligned[k], result));
+            reg_read(misaligned[k], value, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("DR-07: read of offset 0x%02h gave %0d, expected ERROR", misaligned[k], result));
+        end
+        expect_read(REG_SEQ_LO, 32'h0123_4567, "SEQ_LO after refused writes");
+        expect_read(REG_SEQ_HI, 32'h0, "SEQ_HI after refused writes");
+        expect_read(REG_CTRL, 32'h1, "CTRL after refused writes to core registers");
+        expect_write(REG_SEQ_LO, 32'h89, "SEQ_LO load after refused writes");
+        model.load_sequence({6'h15, 32'h89});
+        expect_read(REG_SEQ_HI, 32'h15, "SEQ_HI staging kept through refused writes");
+        expect_read(REG_SEQ_LO, 32'h89, "SEQ_LO load after refused writes");
+        check_counters("after refused accesses");
 
         // writes to read-only registers end OKAY and change nothing
         expect_write(REG_ID, 32'h0, "ID write");
@@ -2166,6 +2281,60 @@ module stb_top_tb;
         end
     endtask
 
+    // Every group once: leg 0 fires in shards 1 to 3 and must release, leg 1
+    // rests in shard 0 and must be cancelled, then the group is closed.
+    task automatic use_every_group();
+        for (int batch = 0; batch < 8; batch++) begin
+            int winners[$], losers[$], closes[$], rows[$];
+            for (int j = 0; j < 128; j++) begin
+                int group = 128 * batch + j;
+                int m = j / 3;
+                int winner_instr = instr_at(1 + j % 3, 7 * batch + m / SLOTS);
+                int loser_instr = instr_at(0, j % 64);
+                if (m % SLOTS == 0)
+                    rows.push_back(winner_instr);
+                winners.push_back(place(winner_instr, 0, urange(0, 1), 1001 + m % SLOTS, 1, group, 0));
+                losers.push_back(place(loser_instr, j / 64, 0, j < 64 ? 900000 : 10, 1, group, 1));
+            end
+            foreach (winners[k]) begin
+                expect_final(winners[k], RSP_ACCEPTED);
+                expect_final(losers[k], RSP_ACCEPTED);
+            end
+            foreach (rows[k])
+                push_md(make_tob(rows[k], 1, 900, 1, 1100));
+            wait_quiet();
+            foreach (winners[k])
+                if (!released(winners[k]) || released(losers[k]) || !suppressed(losers[k]))
+                    fail($sformatf("group %0d: first fire did not release with one child order", 128 * batch + k));
+            for (int j = 0; j < 128; j++) begin
+                closes.push_back(next_handle + 1);
+                close_group(128 * batch + j, instr_at(1 + j % 3, 7 * batch + (j / 3) / SLOTS), instr_at(0, j % 64));
+            end
+            foreach (closes[k])
+                expect_final(closes[k], RSP_CLOSED);
+            wait_quiet();
+        end
+    endtask
+
+    // Shard 0 holds the losing legs of many groups, so that the link's
+    // cancels and their answers are in flight when rst_n falls.
+    task automatic reset_with_link_cancels();
+        int rows[$];
+        for (int j = 0; j < 96; j++) begin
+            int winner_instr = instr_at(1 + j % 3, 40 + j / (3 * SLOTS));
+            if (j % (3 * SLOTS) < 3)
+                rows.push_back(winner_instr);
+            void'(place(winner_instr, 0, 0, 1001 + (j / 3) % SLOTS, 1, 1023 - j, j % 2));
+            void'(place(instr_at(0, j % 48), j / 48, 0, j < 48 ? 900000 : 10, 1, 1023 - j, 1 - j % 2));
+        end
+        wait_quiet();
+        foreach (rows[k])
+            push_md(make_tob(rows[k], 1, 900, 1, 1100));
+        wait_cycles(urange(30, 60));
+        core_reset();
+        wait_core_live();
+    endtask
+
     task automatic test_reset_core();
         int attempt, h;
         bit [31:0] value;
@@ -2204,6 +2373,9 @@ module stb_top_tb;
                 reg_write(REG_CTRL, 32'h0, result);
                 if (result != AHB_ERROR)
                     fail($sformatf("DR-07: CTRL write in core reset gave %0d, expected ERROR", result));
+                reg_write(REG_SEQ_LO, 32'h0BAD_0001, result);
+                if (result != AHB_ERROR)
+                    fail($sformatf("DR-07: SEQ_LO write in core reset gave %0d, expected ERROR", result));
                 reg_read(REG_ID, id_value, result);
                 if (result != AHB_OKAY || id_value != ID_VALUE)
                     fail("DR-07: ID did not read in core reset");
@@ -2211,6 +2383,7 @@ module stb_top_tb;
         join
         wait_core_live();
         expect_read(REG_CTRL, 32'h1, "CTRL after a write refused in reset");
+        expect_read(REG_SEQ_LO, 32'h0, "SEQ_LO after a write refused in reset");
         quick_check(2);
 
         // random starts: random traffic, then reset at a random cycle
@@ -2226,6 +2399,10 @@ module stb_top_tb;
             quick_check(k);
             wait_quiet();
         end
+
+        // core reset with link cancels of shard 0 in flight, then every group once
+        reset_with_link_cancels();
+        use_every_group();
 
         test_bridge_sweep();
     endtask
@@ -2323,6 +2500,10 @@ module stb_top_tb;
                 end
             join
             first_bus_read($sformatf("offset %0d", offset));
+            ahb_transfer(1, {24'd0, REG_CTRL}, 32'h0, 3'd1, unused, result);
+            if (result != AHB_ERROR)
+                fail($sformatf("offset %0d: halfword CTRL write after a cut write gave %0d, expected ERROR",
+                               offset, result));
             reg_read(REG_SEQ_LO, value, result);
             if (result != AHB_OKAY || (value != old_value && value != new_value))
                 fail($sformatf("offset %0d: SEQ_LO after a cut write is %0d/0x%h, expected 0x%h or 0x%h",
