@@ -222,9 +222,12 @@ Reason  Name             Meaning
 4       BAD_COMMAND      Unknown opcode
 ======  ===============  ===================================================
 
-Responses from the shards, the link and the top's own rejects leave in the
-order in which they reach the top's merge. Between responses that reach it
-in the same cycle the order is free. A shard's responses of one instrument
+The top merges responses in two steps, each in order of arrival. The
+responses of u_shard1, u_shard3 and the link are merged east of the link
+into one stream, which is merged near the west edge with the responses of
+u_shard0 and u_shard2 and the top's own rejects. Between responses that
+reach a merge in the same cycle the order is free, and so is the order
+between responses of different partitions. A shard's responses of one instrument
 leave in the order of their commands, and the ACCEPTED response of a
 trigger always leaves before its OCO_CANCELLED response. The top's own
 rejects (SEQ_SATURATED, BAD_COMMAND) can overtake earlier responses.

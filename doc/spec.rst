@@ -417,8 +417,9 @@ common queue, and on the client.
    was in its four control queues when the CLOSE arrived.
 2. The ACCEPTED of a leg leaves the block before its OCO_CANCELLED. The
    ACCEPTED reaches the top's response merge within two cycles of the
-   placement, while a suppressed fire of the leg cannot reach it in fewer
-   than eight. The merge sends responses in order of arrival (section 6).
+   placement, while a suppressed fire of the leg cannot reach the east
+   merge in fewer than eight. Each merge sends responses in order of
+   arrival (section 6).
 3. A client sends CLOSE only after every placement that named the group
    has had its final outcome (REJECTED, CANCELLED, OCO_CANCELLED or a child
    order), as the Guiyang-STB interface, section 4, requires. A leg whose
@@ -458,10 +459,16 @@ limit is reached after 323 s, and at 10^6 placements a second after about
 BAD_COMMAND) is answered by the top at once, so it can overtake earlier
 responses of its instrument.
 
-The response merge takes responses from the four shards and the link in
-order of arrival at the merge, and round-robin among responses that arrive
-in the same cycle. The order between responses to different instruments is
-therefore free, as the interface states, and rule 3 of section 5.4 holds.
+The responses are merged in two steps, as the plan places them. The east
+merge takes the responses of u_shard1, u_shard3 and the link, each through
+a four-deep queue on credits, in order of arrival, and sends one stream
+west on eight credits, which cover its round trip of five cycles. The west
+merge takes that stream, the responses of u_shard0 and u_shard2 and the
+top's own rejects, in order of arrival, and round-robin among responses
+that arrive in the same cycle. A response from u_shard0 reaches rsp_valid
+three cycles after its partition sends it, and one from u_shard1 six.
+The order between responses to different instruments is therefore free,
+as the interface states, and rule 2 of section 5.4 holds.
 
 The registers are given in the Guiyang-STB interface, section 8. Their
 counters count transfers at the top's ports.
@@ -691,12 +698,12 @@ Response bus, merged            64 data, 1 valid, 1 credit  66
 Total                                                       278
 ==============================  ==========================  =======
 
-The plan merges the responses of u_shard1, u_shard3 and the link east of
-x 128, so that only one response bus enters the west channel. The RTL
-merges all five sources in one unit, so the channel between u_shard2 and
-u_shard0 carries three more response buses, about 420 wires against about
-460 tracks after the router's reserve, and the top's global route still
-overflows (section 11 and the run records). Splitting the merge is open.
+The responses of u_shard1, u_shard3 and the link are merged east of the
+link, so that only one response bus enters the west channel. With that
+split the channel between u_shard2 and u_shard0 is nearly clear, but the
+top's global route still overflows, about half of it in the strip between
+u_shard1 and the notch, where u_shard1's lanes and the shared buses' repeaters
+run north to south, and the rest at the link's north-east corner (run T4).
 
 SRAMs sit on partition edges away from the port edges where the edges
 allow, with their pins (all on the macro's left edge, on M4) facing the

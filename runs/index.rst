@@ -33,30 +33,32 @@ R7     stb_shard   sign-off     +114.8    0          +5.1      68           0   
 L3     stb_link    sign-off     +188.7    0          +4.4      0            0      6,091       8a3ddc8
 T2     stb_top     global rt.   +154.4    0          +5.1      42,034       --     2,792       8a3ddc8
 T3     stb_top     global rt.   +20.5     --         -63.1     17,962       --     --          09a734a
+T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --     --          (split)
 R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
 L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
 
-Synthesis slack (S1) is the synthesis tool's own estimate before
-placement, and its area includes the four SRAMs. Runs P1, R3, L1 and T1
-used the working tree at SLOTS = 8 with eight scan chains a partition,
-before the shard's RTL was committed, so their commit is given as (tree).
-The first placements (P1) were not kept, so only their slack is recorded.
-For the top (T1 to T3) the overflow is the router's total when it stopped.
-The shard's 68 edges in R7 are over the router's reduced capacity at the
-faces of the two row SRAMs, and detailed routing closed them. R7 and L3
-are whole sign-off runs whose layout, timing and deck checks all passed;
-their verdict was SIGNOFF FAIL on the testbench and the checks that need
-it (run B2). R8 is the shard's whole run on the bench of run B3 and the
-pins of run T3: 27 checks passed, among them the bench, gate-level runs,
-coverage (100% of lines and branches), mutants (93.3% of the draw over all
-modules, 80% of the control draw), power (41.9 mW) and IR drop (0.196%
-against 1.5%). Only the record check failed, because no row of the shard
-had been recorded yet. L4 is the link's whole run on the same bench: 26
-checks passed, with coverage at 100% of lines and branches, power 34.8 mW
-and IR drop 0.200%. The mutants caught 80% of the draw over all modules
-(24 of 30, against 85%) and 90% of the control draw, and the record check
-failed as at the shard.
+Synthesis slack (S1) is the synthesis tool's own estimate before placement,
+and its area includes the four SRAMs. Runs P1, R3, L1 and T1 used the
+working tree at SLOTS = 8 with eight scan chains a partition, before the
+shard's RTL was committed, so their commit is given as (tree). The first
+placements (P1) were not kept, so only their slack is recorded. T4 ran on
+the RTL with the split response merge, committed after it, and its slack
+and hold are those of the clock stage after repair. For the top (T1 to T4)
+the overflow is the router's total when it stopped. The shard's 68 edges in
+R7 are over the router's reduced capacity at the faces of the two row
+SRAMs, and detailed routing closed them. R7 and L3 are whole sign-off runs
+whose layout, timing and deck checks all passed; their verdict was SIGNOFF
+FAIL on the testbench and the checks that need it (run B2). R8 is the
+shard's whole run on the bench of run B3 and the pins of run T3: 27 checks
+passed, among them the bench, gate-level runs, coverage (100% of lines and
+branches), mutants (93.3% of the draw over all modules, 80% of the control
+draw), power (41.9 mW) and IR drop (0.196% against 1.5%). Only the record
+check failed, because no row of the shard had been recorded yet. L4 is the
+link's whole run on the same bench: 26 checks passed, with coverage at 100%
+of lines and branches, power 34.8 mW and IR drop 0.200%. The mutants caught
+80% of the draw over all modules (24 of 30, against 85%) and 90% of the
+control draw, and the record check failed as at the shard.
 
 2  Records
 ==========

@@ -71,3 +71,32 @@ wires (the command bus, the update bus and three response buses) against
 about 460 tracks after the reserve. Merging the responses of u_shard1,
 u_shard3 and the link east of the link, as the plan intends, takes about
 120 wires out of it; that needs the merge split in the RTL and is open.
+
+Run T4 split the response merge as the plan places it: the responses of
+u_shard1, u_shard3 and the link are merged east of the link, and one
+stream goes west. The testbench passed all twelve runs on the new RTL.
+The results at the top's first global route are given in the following
+table, with the setup and hold of the clock stage after repair.
+
+=============================================  ==========  ========  =============
+East merge placement                           Congestion  Tightest  Setup / hold
+=============================================  ==========  ========  =============
+Free (three runs, the same result)             5,723       137%      +111.7 / +5.8
+Channel over u_link, west merge also held      177,034     2,428%    -- / +5.7
+Channel over u_link, west free                 51,118      561%      -- / +5.2
+Over u_link and the link-u_shard3 channel      15,533      1,017%    +51.4 / +5.6
+North strip over u_shard1                      15,133      404%      +19.1 / +5.6
+u_shard1's first stage only                    12,153      145%      +20.1 / +5.0
+Ingress region over u_shard3                   13,245      415%      +60.4 / +5.8
+Just east of the junction                      10,947      231%      +103.2 / +5.1
+Between u_link and u_shard3                    15,970      410%      +115.2 / +5.5
+=============================================  ==========  ========  =============
+
+Every region made congestion worse, so the merge is left to the placer.
+The channel between u_shard2 and u_shard0 is then nearly clear (about 170
+of congestion at the shards' response pins). About half of what remains
+lies in the 5.9 um strip between u_shard1 and the notch, almost all of it
+vertical (u_shard1's lanes and the shared buses' repeaters, 613 nets, of
+which 32 are u_shard1's responses to the east merge), and the rest at the
+link's north-east corner, where the placer puts the east merge. The next
+step is a pin or floorplan change for u_shard1's lanes beside the notch.

@@ -277,7 +277,7 @@ module stb_top (
     );
 
     // ------------------------------------------------------------------------
-    // Response merge
+    // Response merges
     // ------------------------------------------------------------------------
 
     // Reserved bits [63:60] and the shard's instr[7:6] are dropped
@@ -286,21 +286,42 @@ module stb_top (
     wire [3:0]   link_rsp_reserved = link_rsp_data[63:60];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [231:0] shard_rsp_kept = {shard_rsp_full[251:237], shard_rsp_full[234:192],
-                                   shard_rsp_full[187:173], shard_rsp_full[170:128],
-                                   shard_rsp_full[123:109], shard_rsp_full[106:64],
-                                   shard_rsp_full[59:45],   shard_rsp_full[42:0]};
+    wire [115:0] west_rsp_kept = {shard_rsp_full[187:173], shard_rsp_full[170:128],
+                                  shard_rsp_full[59:45],   shard_rsp_full[42:0]};
+    wire [115:0] east_rsp_kept = {shard_rsp_full[251:237], shard_rsp_full[234:192],
+                                  shard_rsp_full[123:109], shard_rsp_full[106:64]};
 
-    stb_top_merge u_merge (
+    wire        stream_valid;
+    wire [59:0] stream_data;
+    wire        stream_credit;
+
+    // u_shard1, u_shard3 and the link merge east of the link, so that one
+    // response stream crosses the channels to the west edge.
+    stb_top_merge_east u_merge_east (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .shard_rsp_valid  (shard_rsp_valid),
-        .shard_rsp_data   (shard_rsp_kept),
-        .shard_rsp_credit (shard_rsp_credit),
+        .shard_rsp_valid  ({shard_rsp_valid[3], shard_rsp_valid[1]}),
+        .shard_rsp_data   (east_rsp_kept),
+        .shard_rsp_credit ({shard_rsp_credit[3], shard_rsp_credit[1]}),
         .link_rsp_valid   (link_rsp_valid),
         .link_rsp_data    (link_rsp_data[59:0]),
         .link_rsp_credit  (link_rsp_credit),
+        .stream_valid     (stream_valid),
+        .stream_data      (stream_data),
+        .stream_credit    (stream_credit)
+    );
+
+    stb_top_merge_west u_merge_west (
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .shard_rsp_valid  ({shard_rsp_valid[2], shard_rsp_valid[0]}),
+        .shard_rsp_data   (west_rsp_kept),
+        .shard_rsp_credit ({shard_rsp_credit[2], shard_rsp_credit[0]}),
+        .stream_valid     (stream_valid),
+        .stream_data      (stream_data),
+        .stream_credit    (stream_credit),
         .reject_push      (reject_push),
         .reject_valid     (reject_valid),
         .reject_data      (reject_data),

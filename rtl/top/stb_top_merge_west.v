@@ -1,19 +1,19 @@
 // ============================================================================
-// stb_top_merge.v    Response merge in order of arrival
+// stb_top_merge_west.v    Response merge at the west-edge ports
 // ============================================================================
 
-module stb_top_merge (
+module stb_top_merge_west (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
 
-    input  wire [3:0]   shard_rsp_valid,
-    input  wire [231:0] shard_rsp_data,
-    output reg  [3:0]   shard_rsp_credit,
+    input  wire [1:0]   shard_rsp_valid,
+    input  wire [115:0] shard_rsp_data,
+    output reg  [1:0]   shard_rsp_credit,
 
-    input  wire         link_rsp_valid,
-    input  wire [59:0]  link_rsp_data,
-    output reg          link_rsp_credit,
+    input  wire         stream_valid,
+    input  wire [59:0]  stream_data,
+    output reg          stream_credit,
 
     input  wire         reject_push,
     input  wire         reject_valid,
@@ -31,28 +31,31 @@ module stb_top_merge (
     localparam CODE_REJECTED      = 4'd2;
     localparam CODE_OCO_CANCELLED = 4'd5;
 
+    // Shard number of each input, in instr[7:6] of its responses
+    localparam [3:0] NUMBERS = {2'd2, 2'd0};
+
     // ------------------------------------------------------------------------
-    // Transport stage from the partitions
+    // Transport stage from u_shard0, u_shard2 and the east merge
     // ------------------------------------------------------------------------
 
-    reg [3:0]   shard_valid_stage;
-    reg [231:0] shard_data_stage;
-    reg         link_valid_stage;
-    reg [59:0]  link_data_stage;
+    reg [1:0]   shard_valid_stage;
+    reg [115:0] shard_data_stage;
+    reg         stream_valid_stage;
+    reg [59:0]  stream_data_stage;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            shard_valid_stage <= 4'b0;
-            link_valid_stage  <= 1'b0;
+            shard_valid_stage  <= 2'b0;
+            stream_valid_stage <= 1'b0;
         end else begin
-            shard_valid_stage <= shard_rsp_valid;
-            link_valid_stage  <= link_rsp_valid;
+            shard_valid_stage  <= shard_rsp_valid;
+            stream_valid_stage <= stream_valid;
         end
     end
 
     always @(posedge clk) begin
-        shard_data_stage <= shard_rsp_data;
-        link_data_stage  <= link_rsp_data;
+        shard_data_stage  <= shard_rsp_data;
+        stream_data_stage <= stream_data;
     end
 
     // ------------------------------------------------------------------------
@@ -60,13 +63,19 @@ module stb_top_merge (
     // ------------------------------------------------------------------------
 
     // Every cycle with an arrival opens a group, and each response carries
-    // its group number. At most 21 responses wait in the top (five queues
-    // of 4 and the reject), so 5-bit group numbers never wrap onto a
-    // waiting group.
+    // its group number. At most 17 responses wait here (two shard queues of
+    // 4, the stream queue of 8 and the reject), so 5-bit group numbers never
+    // wrap onto a waiting group.
+    //
+    // The east merge delays its responses, which is safe for the ACCEPTED of
+    // a trigger in u_shard0 or u_shard2. That ACCEPTED reaches this merge
+    // within two cycles of the placement, and a suppression of the same
+    // trigger cannot reach the east merge in fewer than eight, so its
+    // OCO_CANCELLED always joins a later group here.
     reg  [4:0] arrive_group;
     reg  [4:0] serve_group;
     reg  [4:0] reject_group;
-    wire       arrival = (|shard_valid_stage) | link_valid_stage | reject_push;
+    wire       arrival = (|shard_valid_stage) | stream_valid_stage | reject_push;
 
     always @(posedge clk) begin
         if (reject_push) begin
@@ -75,26 +84,26 @@ module stb_top_merge (
     end
 
     // ------------------------------------------------------------------------
-    // Queue per partition
+    // Queue per input
     // ------------------------------------------------------------------------
 
-    // Credits bound every queue to its depth of 4, so a push never meets a
-    // full queue.
-    wire [5:0]   grant;
-    wire [5:0]   take;
-    wire [3:0]   shard_empty;
-    wire [251:0] shard_head;
-    wire         link_empty;
-    wire [64:0]  link_head;
+    // Credits bound every queue to its depth, so a push never meets a full
+    // queue.
+    wire [3:0]   grant;
+    wire [3:0]   take;
+    wire [1:0]   shard_empty;
+    wire [125:0] shard_head;
+    wire         stream_empty;
+    wire [64:0]  stream_head;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [3:0]   shard_full;
-    wire         link_full;
+    wire [1:0]   shard_full;
+    wire         stream_full;
     /* verilator lint_on UNUSEDSIGNAL */
 
     genvar shard;
     generate
-        for (shard = 0; shard < 4; shard = shard + 1) begin : g_queue
+        for (shard = 0; shard < 2; shard = shard + 1) begin : g_queue
             stb_top_fifo #(
                 .WIDTH      (63),
                 .DEPTH_LOG2 (2)
@@ -112,42 +121,43 @@ module stb_top_merge (
         end
     endgenerate
 
+    // Eight entries cover the credit round trip to the east merge
     stb_top_fifo #(
         .WIDTH      (65),
-        .DEPTH_LOG2 (2)
-    ) u_link_queue (
+        .DEPTH_LOG2 (3)
+    ) u_stream_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .push      (link_valid_stage),
-        .push_data ({arrive_group, link_data_stage}),
-        .pop       (take[4]),
-        .head      (link_head),
-        .empty     (link_empty),
-        .full_next (link_full)
+        .push      (stream_valid_stage),
+        .push_data ({arrive_group, stream_data_stage}),
+        .pop       (take[2]),
+        .head      (stream_head),
+        .empty     (stream_empty),
+        .full_next (stream_full)
     );
 
     // ------------------------------------------------------------------------
     // Oldest group first, round-robin within a group
     // ------------------------------------------------------------------------
 
-    wire [5:0] request;
+    wire [3:0] request;
 
     generate
-        for (shard = 0; shard < 4; shard = shard + 1) begin : g_request
+        for (shard = 0; shard < 2; shard = shard + 1) begin : g_request
             assign request[shard] = ~shard_empty[shard] & (shard_head[shard * 63 + 58 +: 5] == serve_group);
         end
     endgenerate
 
-    assign request[4] = ~link_empty & (link_head[64:60] == serve_group);
-    assign request[5] = reject_valid & (reject_group == serve_group);
+    assign request[2] = ~stream_empty & (stream_head[64:60] == serve_group);
+    assign request[3] = reject_valid & (reject_group == serve_group);
 
     wire merge_ready;
 
     // The grant does not wait for the skid buffer's ready, so that ready
     // only gates the pops and stays off the data select.
     stb_top_arbiter #(
-        .COUNT (6)
+        .COUNT (4)
     ) u_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
@@ -156,8 +166,8 @@ module stb_top_merge (
         .grant   (grant)
     );
 
-    assign take         = grant & {6{merge_ready}};
-    assign reject_taken = take[5];
+    assign take         = grant & {4{merge_ready}};
+    assign reject_taken = take[3];
 
     // A group holds one response per source at most, so it is done when the
     // response taken was its last request.
@@ -181,38 +191,28 @@ module stb_top_merge (
     // Response select
     // ------------------------------------------------------------------------
 
-    wire [239:0] shard_response;
+    wire [119:0] shard_response;
 
     // Shard responses carry instr[7:6] = 0, so the shard number is set here.
+    // The east merge has already set it in its stream.
     generate
-        for (shard = 0; shard < 4; shard = shard + 1) begin : g_number
-            localparam [1:0] NUMBER = shard;
-            assign shard_response[shard * 60 +: 60] = {shard_head[shard * 63 + 43 +: 15], NUMBER, shard_head[shard * 63 +: 43]};
+        for (shard = 0; shard < 2; shard = shard + 1) begin : g_number
+            assign shard_response[shard * 60 +: 60] = {shard_head[shard * 63 + 43 +: 15], NUMBERS[shard * 2 +: 2], shard_head[shard * 63 +: 43]};
         end
     endgenerate
 
-    reg [59:0] merged;
-    integer    index;
-
-    always @(*) begin
-        merged = reject_data;
-        if (grant[4]) begin
-            merged = link_head[59:0];
-        end
-        for (index = 0; index < 4; index = index + 1) begin
-            if (grant[index]) begin
-                merged = shard_response[index * 60 +: 60];
-            end
-        end
-    end
+    wire [59:0] merged = grant[0] ? shard_response[59:0] :
+                         grant[1] ? shard_response[119:60] :
+                         grant[2] ? stream_head[59:0] :
+                                    reject_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            shard_rsp_credit <= 4'b0;
-            link_rsp_credit  <= 1'b0;
+            shard_rsp_credit <= 2'b0;
+            stream_credit    <= 1'b0;
         end else begin
-            shard_rsp_credit <= take[3:0];
-            link_rsp_credit  <= take[4];
+            shard_rsp_credit <= take[1:0];
+            stream_credit    <= take[2];
         end
     end
 
