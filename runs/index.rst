@@ -33,7 +33,7 @@ R7     stb_shard   sign-off     +114.8    0          +5.1      68           0   
 L3     stb_link    sign-off     +188.7    0          +4.4      0            0      6,091       8a3ddc8
 T2     stb_top     global rt.   +154.4    0          +5.1      42,034       --     2,792       8a3ddc8
 T3     stb_top     global rt.   +20.5     --         -63.1     17,962       --     --          09a734a
-T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --     --          (split)
+T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --     --          c85d574  
 R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
 L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
