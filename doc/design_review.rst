@@ -99,7 +99,9 @@ that last exercised it (the run records list them) and its result.
      - One shared update bus, one shared command bus, and the responses of
        u_shard1, u_shard3 and the link merged east of x 128, about 300
        wires in all.
-     - global route of stb_top (fails, runs T1 to T3: open)
+     - global route of stb_top (fails, runs T1 to T4: open; the west
+       channel is nearly clear since the responses are merged east of the
+       link, run T4)
    * - DR-09
      - Row SRAM data sampled inside the compare cycle left the SRAM path
        3 ps of slack before OCV, and a 10% derate on typical-only SRAM views

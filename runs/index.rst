@@ -58,7 +58,11 @@ check failed, because no row of the shard had been recorded yet. L4 is the
 link's whole run on the same bench: 26 checks passed, with coverage at 100%
 of lines and branches, power 34.8 mW and IR drop 0.200%. The mutants caught
 80% of the draw over all modules (24 of 30, against 85%) and 90% of the
-control draw, and the record check failed as at the shard.
+control draw, and the record check failed as at the shard. M1 and M2 are
+the top's mutant and coverage runs: M1 caught 25 of 30 before the
+testbench's answers to its survivors, and M2, on the split merge (commit
+c85d574), caught 90% of the draw over all modules and 80% of the control
+draw, with 100% of lines and 99.6% of branches covered.
 
 2  Records
 ==========
@@ -72,3 +76,4 @@ A record of each run that decided something follows.
    r2_pins_on_straps
    t1_top_channels
    b1_bench_contract
+   m1_mutants

@@ -21,8 +21,9 @@ The design is **not signed off**. The shard partition passes every check
 of its whole sign-off run except the record of its figures (run R8). The
 link partition passes every check of its whole run except the mutants
 (24 of 30 caught, against a bar of 85%) and the record (run L4). The top
-is placed and has its clock tree, but its global route still overflows in
-the channels (run T3), so it has no GDS and no whole sign-off run. RTL freeze is not declared. The figures below come
+is placed and has its clock tree, but its global route still overflows
+beside the notch and at the link's north-east corner (run T4), so it has
+no GDS and no whole sign-off run. RTL freeze is not declared. The figures below come
 from the runs in `runs/index.rst`, at the commits named there, and the
 bench figures from run B3 at commit 759b603.
 
@@ -44,6 +45,8 @@ the following table.
 | Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R8, L4 |
 | DRC and LVS | clean | shard and link clean; top not routed | R8, L4 |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,135 / 27,879 / 11,762 after synthesis | S1 |
+| Coverage of lines and branches | >= 90% | shard and link 100% / 100%, top 100% / 99.6% | R8, L4, M2 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 80%, link 80% / 90% (miss), top 90% / 80% | R8, L4, M2 |
 
 Every miss stands in `signoff/pending` with its figure.
 
