@@ -129,7 +129,7 @@ var
   releases    : 0 .. 2;
 
 -- ===========================================================================
--- Helpers
+-- Functions
 -- ===========================================================================
 -- The client places a leg again only after its last placement has had its
 -- final outcome (REJECTED, CANCELLED, OCO_CANCELLED or its child order), and

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl    Routing helpers shared by every level
+# route.tcl    Routing procedures shared by every level
 # ============================================================================
 
 # Every gap in the rows is filled, with the filler of the threshold voltage

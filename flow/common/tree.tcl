@@ -1,5 +1,5 @@
 # ============================================================================
-# tree.tcl    Clock tree helpers shared by every level
+# tree.tcl    Clock tree procedures shared by every level
 # ============================================================================
 
 # Clock wires are estimated on M5, where the tree is routed, instead of the
