@@ -36,6 +36,7 @@ T3     stb_top     global rt.   +20.5     --         -63.1     17,962       --  
 T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --     --          c85d574  
 R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
 L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
+R10    stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       b4fda08
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -58,7 +59,10 @@ check failed, because no row of the shard had been recorded yet. L4 is the
 link's whole run on the same bench: 26 checks passed, with coverage at 100%
 of lines and branches, power 34.8 mW and IR drop 0.200%. The mutants caught
 80% of the draw over all modules (24 of 30, against 85%) and 90% of the
-control draw, and the record check failed as at the shard. M1 and M2 are
+control draw, and the record check failed as at the shard. R10 is the shard's whole run at commit b4fda08, after the partitions'
+figures were recorded: SIGNOFF PASS, with all 28 checks passing (mutants
+93.3% and 85%, coverage 100%, power 41.9 mW, IR drop 0.196%, clock slew
+28.3 ps). M1 and M2 are
 the top's mutant and coverage runs: M1 caught 25 of 30 before the
 testbench's answers to its survivors, and M2, on the split merge (commit
 c85d574), caught 90% of the draw over all modules and 80% of the control

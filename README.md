@@ -10,15 +10,15 @@ L-shaped top (`stb_top`), with 20 SRAMs in all. The specification is
 `doc/spec.rst`, the ports, fields and registers are in `doc/interface.rst`,
 and the review table is `doc/design_review.rst`.
 
-![Routed shard partition, run R8](doc/images/stb_shard.png)
+![Routed shard partition, run R10](doc/images/stb_shard.png)
 
-The picture shows the routed shard partition of run R8 (120.96 um square,
+The picture shows the routed shard partition of run R10 (120.96 um square,
 row SRAMs and store SRAMs along the south edge).
 
 ## Status
 
-The design is **not signed off**. The shard partition passes every check
-of its whole sign-off run except the record of its figures (run R8). The
+The design is **not signed off**. The shard partition is signed off: its
+whole sign-off run gives SIGNOFF PASS (run R10, commit b4fda08). The
 link partition passes every check of its whole run except the mutants
 (24 of 30 caught, against a bar of 85%) and the record (run L4). The top
 is placed and has its clock tree, but its global route still overflows
@@ -32,21 +32,21 @@ the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2 (extracted); top +97.3 after its clock tree | R8, L4, T3 |
-| Hold at FF | >= 0 ps | shard +4.8, link +3.1 | R8, L4 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2 (extracted); top +97.3 after its clock tree | R10, L4, T3 |
+| Hold at FF | >= 0 ps | shard +4.8, link +3.1 | R10, L4 |
 | Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
 | Updates per 1,000 cycles | >= 1,000 | 1,000 | B3 |
 | Child orders per 1,000 cycles | >= 1,000 | 1,000 | B3 |
 | Update-to-child-order latency | <= 18 cycles | 15 cycles, every shard | B3 |
 | OCO: no group releases both legs | never | held in every run with OCO traffic; both Murphi models pass under the client rules | B3, `make model` |
-| Partition utilization (cells over area less SRAMs) | 50% | shard 48.1% placed, 51.4% routed; link 52.5% placed | P2, R8 |
+| Partition utilization (cells over area less SRAMs) | 50% | shard 48.1% placed, 51.4% routed; link 52.5% placed | P2, R10 |
 | Channels between partitions | <= 12 um | 11.664 and 10.8 um | P2 |
 | SLVT share | <= 35% | shard 2.9%, link 6.1%, top 3.6% | P2 |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R8, L4 |
-| DRC and LVS | clean | shard and link clean; top not routed | R8, L4 |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R10, L4 |
+| DRC and LVS | clean | shard and link clean; top not routed | R10, L4 |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,135 / 27,879 / 11,762 after synthesis | S1 |
-| Coverage of lines and branches | >= 90% | shard and link 100% / 100%, top 100% / 99.6% | R8, L4, M2 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 80%, link 80% / 90% (miss), top 90% / 80% | R8, L4, M2 |
+| Coverage of lines and branches | >= 90% | shard and link 100% / 100%, top 100% / 99.6% | R10, L4, M2 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 80% / 90% (miss), top 90% / 80% | R10, L4, M2 |
 
 Every miss stands in `signoff/pending` with its figure.
 
