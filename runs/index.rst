@@ -37,6 +37,7 @@ T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --  
 R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
 L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
 R10    stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       b4fda08
+L6     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       c85d574
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -62,7 +63,11 @@ of lines and branches, power 34.8 mW and IR drop 0.200%. The mutants caught
 control draw, and the record check failed as at the shard. R10 is the shard's whole run at commit b4fda08, after the partitions'
 figures were recorded: SIGNOFF PASS, with all 28 checks passing (mutants
 93.3% and 85%, coverage 100%, power 41.9 mW, IR drop 0.196%, clock slew
-28.3 ps). M1 and M2 are
+28.3 ps). L6 is the link's whole run on the testbench that answers the
+mutant survivors: 27 checks passed, and the mutants caught 90% of both
+draws. Its only failure was the open-items row for the link's mutants,
+which nothing failed under any more and which was then removed. M1 and M2
+are
 the top's mutant and coverage runs: M1 caught 25 of 30 before the
 testbench's answers to its survivors, and M2, on the split merge (commit
 c85d574), caught 90% of the draw over all modules and 80% of the control

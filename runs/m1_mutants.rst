@@ -36,6 +36,6 @@ With those tests the same draw caught 27 of 30 and 17 of 20 in the control
 draw. Run M2 repeated the check on the split response merge (commit
 c85d574), where the draw moved: 90% of the draw over all modules and 80% of
 the control draw, with 100% of lines and 99.6% of branches covered. The
-link's own run (L4) draws from the link's modules alone and caught 24 of
-30; its survivors (1, 2, 9, 10, 12 and 22) have no better test yet and
-stand in the open items.
+link's own run draws from the link's modules alone. It caught 24 of 30 in
+run L4, and 90% of both draws in run L6 on the testbench with these
+answers, so the link's open row was removed.
