@@ -18,15 +18,14 @@ row SRAMs and store SRAMs along the south edge).
 ## Status
 
 The design is **not signed off**. The shard partition is signed off: its
-whole sign-off run gives SIGNOFF PASS (run R10, commit b4fda08). The
-link partition passed 27 checks of its whole run (run L6); the one
-failure was an open-items row for its mutants, which then passed at 90%,
-and the row has been removed. The top
-is placed and has its clock tree, but its global route still overflows
-beside the notch and at the link's north-east corner (run T4), so it has
-no GDS and no whole sign-off run. RTL freeze is not declared. The figures below come
-from the runs in `runs/index.rst`, at the commits named there, and the
-bench figures from run B3 at commit 759b603.
+whole sign-off run gives SIGNOFF PASS (run R10, commit b4fda08). The link
+partition passed 27 checks of its whole run (run L6); the one failure was
+an open-items row for its mutants, which then passed at 90%, and the row
+has been removed. The top is placed and has its clock tree, but its global
+route still overflows beside the notch and at the link's north-east corner
+(run T4), so it has no GDS and no whole sign-off run. RTL freeze is not
+declared. The figures below come from the runs in `runs/index.rst`, at the
+commits named there, and the bench figures from run B3 at commit 759b603.
 
 The targets of the specification against the measured results are given in
 the following table.
@@ -55,10 +54,10 @@ Every miss stands in `signoff/pending` with its figure.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It compares the limits with their locked copies, runs the design and
-testbench checks of the sign-off command at every level, the mutants, the
-shard's flow through global placement with its flow checks and the
-equivalence proof of that netlist, early sign-off of every level and the
-floorplan check.
+testbench checks of the sign-off command at every level, the mutants and
+coverage, the shard's flow through global placement with its flow checks
+and the equivalence proof of that netlist, early sign-off of every level
+and the floorplan check.
 
 | Command | What it does |
 |---|---|
