@@ -38,6 +38,7 @@ R8     stb_shard   sign-off     +113.2    0          +4.8      72           0   
 L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
 R10    stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       b4fda08
 L6     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       c85d574
+L8     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       72cfcaf
 =====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -60,18 +61,20 @@ check failed, because no row of the shard had been recorded yet. L4 is the
 link's whole run on the same bench: 26 checks passed, with coverage at 100%
 of lines and branches, power 34.8 mW and IR drop 0.200%. The mutants caught
 80% of the draw over all modules (24 of 30, against 85%) and 90% of the
-control draw, and the record check failed as at the shard. R10 is the shard's whole run at commit b4fda08, after the partitions'
-figures were recorded: SIGNOFF PASS, with all 28 checks passing (mutants
-93.3% and 85%, coverage 100%, power 41.9 mW, IR drop 0.196%, clock slew
-28.3 ps). L6 is the link's whole run on the testbench that answers the
-mutant survivors: 27 checks passed, and the mutants caught 90% of both
-draws. Its only failure was the open-items row for the link's mutants,
-which nothing failed under any more and which was then removed. M1 and M2
-are
-the top's mutant and coverage runs: M1 caught 25 of 30 before the
-testbench's answers to its survivors, and M2, on the split merge (commit
-c85d574), caught 90% of the draw over all modules and 80% of the control
-draw, with 100% of lines and 99.6% of branches covered.
+control draw, and the record check failed as at the shard. R10 is the
+shard's whole run at commit b4fda08, after the partitions' figures were
+recorded: SIGNOFF PASS, with all 28 checks passing (mutants 93.3% and 85%,
+coverage 100%, power 41.9 mW, IR drop 0.196%, clock slew 28.3 ps). L6 is
+the link's whole run on the testbench that answers the mutant survivors: 27
+checks passed, and the mutants caught 90% of both draws. Its only failure
+was the open-items row for the link's mutants, which nothing failed under
+any more and which was then removed. A rerun (L7) stopped its mutant check
+on a bench script that the host reported busy (Text file busy), with every
+other check passing, and the next whole run, L8, gave SIGNOFF PASS with all
+28 checks. M1 and M2 are the top's mutant and coverage runs: M1 caught 25
+of 30 before the testbench's answers to its survivors, and M2, on the split
+merge (commit c85d574), caught 90% of the draw over all modules and 80% of
+the control draw, with 100% of lines and 99.6% of branches covered.
 
 2  Records
 ==========

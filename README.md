@@ -17,23 +17,22 @@ row SRAMs and store SRAMs along the south edge).
 
 ## Status
 
-The design is **not signed off**. The shard partition is signed off: its
-whole sign-off run gives SIGNOFF PASS (run R10, commit b4fda08). The link
-partition passed 27 checks of its whole run (run L6); the one failure was
-an open-items row for its mutants, which then passed at 90%, and the row
-has been removed. The top is placed and has its clock tree, but its global
-route still overflows beside the notch and at the link's north-east corner
-(run T4), so it has no GDS and no whole sign-off run. RTL freeze is not
-declared. The figures below come from the runs in `runs/index.rst`, at the
-commits named there, and the bench figures from run B3 at commit 759b603.
+The design is **not signed off**. Both partitions are signed off: the whole
+sign-off runs of the shard and of the link give SIGNOFF PASS (runs R10 and
+L8, commits b4fda08 and 72cfcaf). The top is placed and has its clock tree,
+but its global route still overflows beside the notch and at the link's
+north-east corner (run T4), so it has no GDS and no whole sign-off run. RTL
+freeze is not declared. The figures below come from the runs in
+`runs/index.rst`, at the commits named there, and the bench figures from
+run B3 at commit 759b603.
 
 The targets of the specification against the measured results are given in
 the following table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2 (extracted); top +111.7 after its clock tree | R10, L6, T4 |
-| Hold at FF | >= 0 ps | shard +4.8, link +3.1 | R10, L6 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2 (extracted); top +111.7 after its clock tree | R10, L8, T4 |
+| Hold at FF | >= 0 ps | shard +4.8, link +3.1 | R10, L8 |
 | Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
 | Updates per 1,000 cycles | >= 1,000 | 1,000 | B3 |
 | Child orders per 1,000 cycles | >= 1,000 | 1,000 | B3 |
@@ -42,11 +41,11 @@ the following table.
 | Partition utilization (cells over area less SRAMs) | 50% | shard 48.1% placed, 51.4% routed; link 52.5% placed | P2, R10 |
 | Channels between partitions | <= 12 um | 11.664 and 10.8 um | P2 |
 | SLVT share | <= 35% | shard 2.9%, link 6.1%, top 3.6% | P2 |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R10, L6 |
-| DRC and LVS | clean | shard and link clean; top not routed | R10, L6 |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top not judged yet | R10, L8 |
+| DRC and LVS | clean | shard and link clean; top not routed | R10, L8 |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,135 / 27,879 / 11,762 after synthesis | S1 |
-| Coverage of lines and branches | >= 90% | shard and link 100% / 100%, top 100% / 99.6% | R10, L6, M2 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 90% / 90%, top 90% / 80% | R10, L6, M2 |
+| Coverage of lines and branches | >= 90% | shard and link 100% / 100%, top 100% / 99.6% | R10, L8, M2 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 90% / 90%, top 90% / 80% | R10, L8, M2 |
 
 Every miss stands in `signoff/pending` with its figure.
 
