@@ -69,10 +69,10 @@ set_input_delay  {*}$core -min 0   [get_ports ord_ready]
 set_output_delay {*}$core -max 530 [get_ports {ord_valid ord_data*}]
 set_output_delay {*}$core -min 0   [get_ports {ord_valid ord_data*}]
 
-# Test. Chain 71 holds the hclk flops and is timed on hclk below.
+# Test. Chain 72 holds the hclk flops and is timed on hclk below.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -97,10 +97,10 @@ set_output_delay {*}$bus -max 1250 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$bus -min 0    [get_ports {hrdata* hreadyout hresp}]
 
 # Test chain of the hclk flops
-set_input_delay  {*}$bus -max 294  [get_ports {scan_in[71]}]
-set_input_delay  {*}$bus -min 0    [get_ports {scan_in[71]}]
-set_output_delay {*}$bus -max 294  [get_ports {scan_out[71]}]
-set_output_delay {*}$bus -min 0    [get_ports {scan_out[71]}]
+set_input_delay  {*}$bus -max 294  [get_ports {scan_in[72]}]
+set_input_delay  {*}$bus -min 0    [get_ports {scan_in[72]}]
+set_output_delay {*}$bus -max 294  [get_ports {scan_out[72]}]
+set_output_delay {*}$bus -min 0    [get_ports {scan_out[72]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

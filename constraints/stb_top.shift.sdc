@@ -53,10 +53,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus  [at_mean_arrival hclk]
 
-# Chain 71 holds the hclk flops and is timed on hclk.
+# Chain 72 holds the hclk flops and is timed on hclk.
 set core_inputs  {md_valid md_data* cmd_valid cmd_data* rsp_ready ord_ready scan_en test_mode}
 set core_outputs {md_ready cmd_ready rsp_valid rsp_data* ord_valid ord_data*}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
     lappend core_inputs  "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
@@ -65,10 +65,10 @@ set_input_delay  {*}$core -min 0    [get_ports $core_inputs]
 set_output_delay {*}$core -max 4000 [get_ports $core_outputs]
 set_output_delay {*}$core -min 0    [get_ports $core_outputs]
 
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready scan_in[71]}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready scan_in[72]}]
 set_input_delay  {*}$bus -max 4000 $bus_inputs
 set_input_delay  {*}$bus -min 0    $bus_inputs
-set bus_outputs [get_ports {hrdata* hreadyout hresp scan_out[71]}]
+set bus_outputs [get_ports {hrdata* hreadyout hresp scan_out[72]}]
 set_output_delay {*}$bus -max 4000 $bus_outputs
 set_output_delay {*}$bus -min 0    $bus_outputs
 

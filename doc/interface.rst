@@ -60,14 +60,14 @@ hreadyout       out    1          AHB-Lite ready out
 hresp           out    1          AHB-Lite response (0 OKAY, 1 ERROR)
 scan_en         in     1          Scan shift enable
 test_mode       in     1          Test mode
-scan_in         in     72         Scan chain inputs
-scan_out        out    72         Scan chain outputs
+scan_in         in     73         Scan chain inputs
+scan_out        out    73         Scan chain outputs
 ==============  =====  =========  ==========================================
 
 Scan chains 0 to 11 belong to ``u_shard0``, 12 to 23 to ``u_shard1``, 24 to
 35 to ``u_shard2``, 36 to 47 to ``u_shard3``, 48 to 63 to ``u_link`` and 64 to
-71 to the top's own logic. The counts keep every chain near 600 flops. In the
-RTL every scan output is 0.
+72 to the top's own logic, with the ``hclk`` flops on chain 72. The counts keep
+every chain under 700 flops. In the RTL every scan output is 0.
 
 3  Market updates
 =================

@@ -77,7 +77,7 @@ module stb_top_tb;
     wire            hreadyout;
     wire            hresp;
 
-    wire  [71:0]    scan_out;
+    wire  [72:0]    scan_out;
 
     assign hready = hreadyout;
 
@@ -113,7 +113,7 @@ module stb_top_tb;
         .hresp      (hresp),
         .scan_en    (1'b0),
         .test_mode  (1'b0),
-        .scan_in    (72'd0),
+        .scan_in    (73'd0),
         .scan_out   (scan_out)
     );
 

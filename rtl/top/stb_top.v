@@ -40,8 +40,8 @@ module stb_top (
 
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [71:0]  scan_in,
-    output wire [71:0]  scan_out
+    input  wire [72:0]  scan_in,
+    output wire [72:0]  scan_out
 );
 
     // Reserved and ignored inputs
@@ -337,10 +337,10 @@ module stb_top (
     // Top scan chains
     // ------------------------------------------------------------------------
 
-    assign scan_out[71:64] = 8'b0;
+    assign scan_out[72:64] = 9'b0;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] top_scan_in = scan_in[71:64];
+    wire [8:0] top_scan_in = scan_in[72:64];
     /* verilator lint_on UNUSEDSIGNAL */
 
 
