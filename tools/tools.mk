@@ -32,3 +32,17 @@ layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /
 equivalence = CLOCKS="$(7)" RESETS="$(9)" SYNTH_BLACKBOX="$(8)" THREADS=$(THREADS) \
 	tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) > $(4).log 2>&1 \
 	&& tail -3 $(4).log || { tail -30 $(4).log; false; }
+
+# ----------------------------------------------------------------------------
+# Four-state run from reset: $(call four_state,OUT_DIR,MODE ARGS)
+# ----------------------------------------------------------------------------
+
+four_state = THREADS=$(THREADS) tools/four_state.sh $(1) $(2) > /dev/null \
+	|| { tail -25 $(1)/four_state.log; false; }
+
+# ----------------------------------------------------------------------------
+# Scan shift: $(call scan_shift,LEVEL,NETLISTS,OUT_DIR)
+# ----------------------------------------------------------------------------
+
+scan_shift = THREADS=$(THREADS) tools/scan_shift.sh $(1) $(2) $(3) > /dev/null \
+	|| { tail -30 $(3)/scan_shift.log; false; }
