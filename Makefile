@@ -133,7 +133,7 @@ CI_OUT := $(BUILD)/ci
 # placement with its proof, the floorplan checks and early sign-off of
 # every level
 .PHONY: ci ci-bench ci-mutants ci-early
-ci: ci-bench ci-mutants ci-flow ci-early
+ci: ci-bench ci-mutants ci-flow ci-early xprop
 	$(MAKE) --no-print-directory fpcheck-stb_shard STAGE=gpl
 	$(MAKE) --no-print-directory fpcheck-stb_link STAGE=place
 
@@ -153,6 +153,20 @@ ci-early: place-stb_shard place-stb_link synth-stb_top
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/place/$$level.def --out $(CI_OUT)/$$level-early || exit 1; \
 	done
 	signoff run signoff/stb_top.toml --early $(BUILD)/stb_top/synth/stb_top.v --out $(CI_OUT)/stb_top-early
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# The top from reset in four states, on the RTL, and on the synthesized
+# netlist with the partitions' final netlists where they exist
+.PHONY: xprop xprop-netlist
+xprop:
+	$(call four_state,$(BUILD)/stb_top/xprop/rtl)
+
+xprop-netlist: synth-stb_top
+	$(call four_state,$(BUILD)/stb_top/xprop/netlist,netlist $(BUILD)/stb_top/synth/stb_top.v \
+	  $(wildcard $(BUILD)/stb_shard/final/stb_shard.v $(BUILD)/stb_link/final/stb_link.v))
 
 include model/model.mk
 
@@ -228,6 +242,26 @@ gds_blocks_stb_top := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partitio
 gds_deps_stb_top   := gds-stb_shard gds-stb_link
 
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Every chain of a final netlist shifted at the shift mode's period, the top
+# with its partitions' own final netlists
+scan_netlists_stb_shard := $(BUILD)/stb_shard/final/stb_shard.v
+scan_netlists_stb_link  := $(BUILD)/stb_link/final/stb_link.v
+scan_netlists_stb_top   := $(BUILD)/stb_top/final/stb_top.v $(scan_netlists_stb_shard) $(scan_netlists_stb_link)
+scan_deps_stb_top       := final-stb_shard final-stb_link
+
+define scan_rules
+.PHONY: scan-$(1)
+scan-$(1): final-$(1) $$(scan_deps_$(1))
+	$$(call stage,$$@,$(BUILD)/$(1)/scan,$$(scan_netlists_$(1)) constraints/$(1).shift.sdc \
+	  tb/stb_scan_tb.sv scripts/scan_chains tools/scan_shift.sh $$(wildcard rtl/macros/*.v),\
+	  $$(call scan_shift,$(1),$$(scan_netlists_$(1)),$(BUILD)/$(1)/scan))
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
 # Every level from its RTL to GDS and through its whole sign-off, partitions
 # first, since the top reads their routed views and their sign-off runs. A
