@@ -11,15 +11,13 @@ set views $build_dir/handoff
 # Functional constraints for the views
 # ----------------------------------------------------------------------------
 
-# The level above drives the clock port through its own tree, so the clock
-# keeps no driving cell. Left in, the cell's delay would enter every arc of
-# the view and hide hold at the level above.
+# The views are written without driving cells. A driving cell's delay would
+# enter every arc of the view and hide hold at the level above, which
+# drives these ports through its own tree and repeaters.
 set sdc [open constraints/$level.func.sdc]
 set text [read $sdc]
 close $sdc
-set lines [lmap line [split $text "\n"] {
-    expr {[string match set_driving_cell* $line] ? [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line] : $line}
-}]
+set lines [lsearch -all -inline -not -glob [split $text "\n"] set_driving_cell*]
 set sdc [open $views/$level.view.sdc w]
 puts $sdc [join $lines "\n"]
 close $sdc
@@ -29,12 +27,86 @@ source $platform/setRC.tcl
 read_spef $build_dir/final/$level.spef
 
 # ----------------------------------------------------------------------------
+# Obstructions
+# ----------------------------------------------------------------------------
+
+# The bloated obstruction of a layer reaches past the block's edge wherever
+# one supply strap or fill shape does, and so covered every pin on that
+# edge, which the level above could then reach only by vias from above.
+# Each layer's obstruction is cut back to the outline, and the shapes that
+# really cross the outline are added as obstructions of their own.
+proc trim_obstructions {lef} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outside [dict create]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                set pieces {}
+                if {$y1 > [$die yMax]} { lappend pieces [list $x0 [$die yMax] $x1 $y1] }
+                if {$y0 < [$die yMin]} { lappend pieces [list $x0 $y0 $x1 [$die yMin]] }
+                if {$x1 > [$die xMax]} { lappend pieces [list [$die xMax] $y0 $x1 $y1] }
+                if {$x0 < [$die xMin]} { lappend pieces [list $x0 $y0 [$die xMin] $y1] }
+                foreach piece $pieces {
+                    dict lappend outside $layer [lmap value $piece {format %.3f [expr {double($value) / $units}]}]
+                }
+            }
+        }
+    }
+
+    set width  [format %.3f [expr {double([$die xMax]) / $units}]]
+    set height [format %.3f [expr {double([$die yMax]) / $units}]]
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set result {}
+    set in_obstruction 0
+    set layer ""
+    set added 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set x0 [expr {max($x0, 0.0)}]
+            set y0 [expr {max($y0, 0.0)}]
+            set x1 [expr {min($x1, $width)}]
+            set y1 [expr {min($y1, $height)}]
+            lappend result [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
+            if {[dict exists $outside $layer]} {
+                foreach piece [dict get $outside $layer] {
+                    lappend result "${indent}RECT  [join $piece { }] ;"
+                    incr added
+                }
+                dict unset outside $layer
+            }
+            continue
+        }
+        lappend result $line
+    }
+    if {[dict size $outside] > 0} {
+        error "trim_obstructions: shapes outside the outline on [dict keys $outside], a layer without obstruction"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $result "\n"]
+    close $handle
+    puts "trim_obstructions: $added shapes cross the outline"
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 # The abstract, netlist and constraints once, with the slow corner's session
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    trim_obstructions $views/$level.lef
     write_sdc $views/$level.sdc
 }
 

@@ -13,6 +13,48 @@ read_constraints $level
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # ----------------------------------------------------------------------------
+# Last router violations
+# ----------------------------------------------------------------------------
+
+# A few shorts at the partition corners beside the channel junction outlast
+# the router's rounds. The nets they name lose their wires and are routed
+# again from their guides, while every other wire stays.
+proc violating_nets {report} {
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $handle
+    return [dict keys $nets]
+}
+
+set block [ord::get_db_block]
+set report $build_dir/route/drc.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    set names [violating_nets $report]
+    if {[llength $names] == 0} break
+    puts "reroute round $round: [llength $names] nets"
+    remove_fillers
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set report $build_dir/final/drc_round$round.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $min_layer \
+        -top_routing_layer $max_layer -verbose 1
+    filler_placement $fill_cells
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 

@@ -56,29 +56,37 @@ foreach {x0 y0 x1 y1} $neck_boxes {
     }
 }
 
+foreach {x0 y0 x1 y1} $blocked_boxes {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+    $blockage setSoft
+}
+
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
 # Market updates start at the notch's inner corner: data bits run east along
-# its lower edge on M5, the rest north along its west edge on M4.
+# its lower edge on M5, the rest north along its west edge on M4. Each pin
+# lies on a track and stops short of the notch, which the router takes for
+# an obstruction, by more than the end-of-line spacing.
 set updates [lsort -dictionary [lmap bterm [$block getBTerms] {
     if {![string match md_* [$bterm getName]]} continue
     $bterm getName
 }]]
-set half [expr {[llength $updates] / 2}]
-set x [expr {$notch_x + 2.0}]
+set half  [expr {[llength $updates] / 2}]
+set track 0.048
+set x [expr {0.012 + ceil(($notch_x + 2.0 - 0.012) / $track) * $track}]
 foreach name [lrange $updates 0 $half-1] {
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - 0.1}]] -pin_size {0.024 0.2}
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_gap - 0.1}]] -pin_size {0.024 0.2}
     set x [expr {$x + $update_pitch}]
 }
-set y [expr {$notch_y + 2.0}]
+set y [expr {0.012 + ceil(($notch_y + 2.0 - 0.012) / $track) * $track}]
 foreach name [lrange $updates $half end] {
-    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.1}] $y] -pin_size {0.2 0.024}
+    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_gap - 0.1}] $y] -pin_size {0.2 0.024}
     set y [expr {$y + $update_pitch}]
 }
 
@@ -108,11 +116,75 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 arrays break via spacing, so the cuts take an explicit pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-define_pdn_grid -name partitions -macro -cells {stb_shard stb_link} -voltage_domains CORE
+# The channel grid keeps back from the partitions, so that every partition
+# pin on M5 has a free track straight out of the block and room to turn.
+define_pdn_grid -name partitions -macro -cells {stb_shard stb_link} -voltage_domains CORE \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 clear_pins_from_straps
+
+# Pin escapes. A channel strap on M5 in line with a partition pin on M5
+# leaves that pin no straight way out, and the router then stacked vias
+# from M7 onto the pins, a row of cuts too close to pass. Such strap pieces
+# are taken out with their vias. The rails reach the channel grid through
+# the straps beside them.
+set pin_columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMax] >= [$outline yMax]} {
+            lappend pin_columns [list [$pin xMin] [$pin xMax] [$outline yMax]]
+        } elseif {[$pin yMin] <= [$outline yMin]} {
+            lappend pin_columns [list [$pin xMin] [$pin xMax] [$outline yMin]]
+        }
+    }
+}
+set reach [expr {round($strap_clearance * $units)}]
+set removed 0
+set doomed {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        set straps {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "M5"} {
+                lappend straps $box
+            }
+        }
+        foreach strap $straps {
+            set hit 0
+            foreach column $pin_columns {
+                lassign $column pin_x0 pin_x1 edge_y
+                if {$pin_x1 + $reach < [$strap xMin] || $pin_x0 - $reach > [$strap xMax]} continue
+                if {abs($edge_y - [$strap yMin]) <= $reach || abs($edge_y - [$strap yMax]) <= $reach} {
+                    set hit 1
+                    break
+                }
+            }
+            if {!$hit} continue
+            foreach via $vias {
+                if {[$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax]
+                    && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
+                    dict set doomed $via 1
+                }
+            }
+            dict set doomed $strap 1
+            incr removed
+        }
+    }
+}
+foreach box [dict keys $doomed] {
+    odb::dbSBox_destroy $box
+}
+puts "pin escapes: $removed strap pieces removed"
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -120,6 +192,32 @@ clear_pins_from_straps
 
 swap_scan_flops
 global_connect
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# After the swap, which replaces the flops
+foreach {name x0 y0 x1 y1 patterns} $held_registers {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
+        set inst_name [string map [list "\\" ""] [$inst getName]]
+        foreach pattern $patterns {
+            if {[regexp $pattern $inst_name]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members cells"
+}
+
 
 # ----------------------------------------------------------------------------
 # Results

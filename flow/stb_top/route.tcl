@@ -30,8 +30,11 @@ if {$stage eq "grt"} {
     report_worst_slack -max
     report_worst_slack -min
 
+    # No repair_design here. At the top it buffers every net that runs beside
+    # or over a partition against crosstalk, which no limit asks for, and
+    # added 5,238 buffers that overflowed the channels. Slew and load were
+    # repaired at placement and after the clock tree.
     global_route -start_incremental
-    repair_design
     repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 5
     detailed_placement

@@ -27,8 +27,10 @@ foreach partition {stb_shard stb_link} {
 # their pins on tracks. That makes the channels 11.664 um wide between
 # columns and 10.8 um high between rows, with 6.048 and 6.48 um to the die
 # edge. The notch takes a third of the width and of the height at the
-# northeast corner, and the link being lower than a shard leaves a strip
-# over u_shard1 for the top's own logic.
+# northeast corner. The link, lower than a shard, stands with its top edge
+# level with the shards', so that one channel runs straight across the die
+# from the west edge to the ingress region, and a region of the top's own
+# lies under the link.
 set die_width  398.304
 set die_height 265.680
 set notch_x    265.536
@@ -42,22 +44,27 @@ set core_notch_y [expr {$notch_y - 0.27}]
 set core_outline [list 0 0  $die_width 0  $die_width $core_notch_y  $notch_x $core_notch_y \
                        $notch_x $die_height  0 $die_height]
 
-# Partitions, lower-left corners of the placed boxes. u_shard1 stands
-# unmirrored, so that its commands, responses and updates face the strip
-# along the north edge, which meets the notch, and leave the channel over
-# u_link to the link's own buses.
+# Partitions, lower-left corners of the placed boxes. u_shard1 is mirrored
+# like u_shard0, so that its lanes leave its east edge below the notch and
+# its commands, responses and updates face the channel. Unmirrored, its
+# lanes ran down the strip beside the notch, which overflowed.
 set partition_places {
     u_shard2  R0    6.048    6.480
-    u_link    R0  138.672    6.480
+    u_link    R0  138.672   15.120
     u_shard3  MY  271.296    6.480
     u_shard0  MX    6.048  138.240
-    u_shard1  R0  138.672  129.600
+    u_shard1  MX  138.672  138.240
 }
 
-# Rows reach the partition edges, so that every channel holds cells. The
-# top's own logic can then lie only in the channels, the margins, the strip
-# over u_shard1 and the ingress region between u_shard3 and the notch.
-set macro_halo    0.0
+# The top's own logic lies only in the channels, the margins, the region
+# under u_link and the ingress region between u_shard3 and the notch. Rows
+# and the channel grid keep back from each partition, 0.54 um at its sides
+# and 1.08 um above and below it, where the pins on M5 leave the block.
+# Rails that end at a partition's edge break spacing to its obstruction,
+# and a channel strap in front of a pin left it no way out.
+set halo_x        0.540
+set halo_y        1.080
+set strap_clearance 2.000
 set row_min_width 1.0
 set tap_distance  25
 
@@ -67,7 +74,21 @@ set tap_distance  25
 # the M2 tracks and split the buses into repeater branches.
 set neck_boxes {
      70.000  127.440  127.008  138.240
-    127.008  118.800  138.672  138.240
+    127.008  127.440  138.672  138.240
+}
+
+# Placement blockage over the east half of the channel above u_link. The
+# shared buses pass there, and the response merge east of the link would
+# otherwise fill it with its queues.
+set blocked_boxes {
+    200.000  127.440  259.632  138.240
+}
+
+# Regions for registers that belong beside one partition. The queue of
+# u_shard3's responses in the east merge stays over u_shard3, next to the
+# responses it takes, so that only its head crosses the channel above u_link.
+set held_registers {
+    merge_shard3  300.000  127.440  370.000  145.000  {{^u_merge_east\.g_queue\[1\]\.} {^u_merge_east\.shard_data_stage\[(5[89]|[6-9][0-9]|1[01][0-9])\]} {^u_merge_east\.shard_valid_stage\[1\]}}
 }
 
 # Pins on straight edges: commands and responses west, beside u_shard0, so
@@ -83,6 +104,7 @@ set pin_groups {
 
 # Market updates on the two inner edges of the notch, from its corner out
 set update_pitch 0.192
+set pin_gap      0.100
 
 # ----------------------------------------------------------------------------
 # Routing
