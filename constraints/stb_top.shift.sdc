@@ -73,21 +73,16 @@ set_output_delay {*}$bus -max 4000 $bus_outputs
 set_output_delay {*}$bus -min 0    $bus_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
 
-# rst_n and hresetn reach only the first stage of their own two-stage
-# synchronizer. The wire to it keeps the functional bound, and hold is not
-# checked on a signal that is resampled. The input delays only give each
-# reset its clock.
+# test_mode bypasses both reset synchronizers, so the tester drives the
+# registers' resets directly. rst_n and hresetn are timed as inputs of their
+# own clocks within the shift budget, setup and hold, like the other ports.
 set_input_delay  {*}$core -max 4000 [get_ports rst_n]
 set_input_delay  {*}$core -min 0    [get_ports rst_n]
 set_input_delay  {*}$bus  -max 4000 [get_ports hresetn]
 set_input_delay  {*}$bus  -min 0    [get_ports hresetn]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and hclk

@@ -651,18 +651,24 @@ following table gives in um from the lower-left corner.
 Object            Orientation  Lower-left corner
 ================  ===========  ==============================================
 u_shard2          R0           (6.048, 6.480)
-u_link            R0           (138.672, 6.480)
-u_shard3          MY           (271.296, 6.480)
-u_shard0          MX           (6.048, 138.240)
-u_shard1          R0           (138.672, 129.600)
+u_link            R0           (138.672, 15.120)
+u_shard3          MY           (271.320, 6.480)
+u_shard0          MX           (6.048, 138.264)
+u_shard1          MX           (138.672, 138.264)
 ================  ===========  ==============================================
 
-The channels are 11.664 um between columns and 10.8 um between rows, and
-the die edge keeps 6.048 to 6.48 um. The link is lower than a shard, which
-leaves a strip over u_shard1 for the top's own logic beside the ingress
-region between u_shard3 and the notch. u_shard1 stands unmirrored, unlike
-the plan's MX, so that its commands, responses and updates face that strip
-and not the channel over the link (runs T1 and T2).
+Mirrored partitions are placed on the tracks, which moves u_shard3 and the
+two upper shards by 0.024 um from the drawn grid. The channels are 11.664 um
+between columns and 10.8 um between rows, and the die edge keeps 6.048 to
+6.48 um. The link, lower than a shard, stands with its top edge level with
+the shards' (y 127.44), so that one channel runs straight from the west edge
+to the ingress region between u_shard3 and the notch, and a region of
+8.64 um under the link holds the top's logic by the child-order pins.
+u_shard1 is mirrored like u_shard0, as the plan draws it, so that its lanes
+leave its east edge at y 149 to 169, below the notch, and its commands,
+responses and updates face the channel. Unmirrored, its lanes ran down the
+5.9 um strip beside the notch, which overflowed (runs T4 and T5). The top's
+utilization over the L less the partitions is given in section 10.2.
 
 9.3  Pins and routing
 ---------------------
@@ -699,11 +705,21 @@ Total                                                       278
 ==============================  ==========================  =======
 
 The responses of u_shard1, u_shard3 and the link are merged east of the
-link, so that only one response bus enters the west channel. With that
-split the channel between u_shard2 and u_shard0 is nearly clear, but the
-top's global route still overflows, about half of it in the strip between
-u_shard1 and the notch, where u_shard1's lanes and the shared buses' repeaters
-run north to south, and the rest at the link's north-east corner (run T4).
+link, so that only one response bus enters the west channel. The queue of
+u_shard3's responses is held over u_shard3, beside the pins it takes, and a
+soft placement blockage keeps the merge's other queues out of the east half
+of the channel, where the command, update and response buses pass. The
+east half of the channel between u_shard2 and u_shard0 and its junction
+with the west vertical channel hold no rows.
+
+Rows and the channel grid keep 0.54 um from each partition's sides and
+1.08 um from its top and bottom edges. Each partition pin on M5 needs a free
+track straight out of the block, so channel straps in line with such pins
+are left out. A partition's abstract covers its outline on M1 to M6, and
+the few strap ends that cross the outline by 0.023 um are kept as
+obstructions of their own, because one obstruction over them all covered
+every pin on that edge (run T6). The update pins sit on tracks 0.1 um
+inside the notch, which the router treats as an obstruction.
 
 SRAMs sit on partition edges away from the port edges where the edges
 allow, with their pins (all on the macro's left edge, on M4) facing the

@@ -53,3 +53,33 @@ name = "stb_link"
 lef  = "build/stb_link/handoff/stb_link.lef"
 gds  = "build/stb_link/final/stb_link.gds"
 lib  = { slow = "build/stb_link/handoff/stb_link_SS.lib", typical = "build/stb_link/handoff/stb_link_TT.lib", fast = "build/stb_link/handoff/stb_link_FF.lib" }
+
+# Clock and reset crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bus.bus_request", "u_regs.core_ack", "u_regs.core_ready"]
+reason = "request and acknowledge of the register bridge's four-phase handshake, and the core's ready flag, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bus.bus_write", "u_bus.bus_write_data", "u_bus.bus_address"]
+reason = "held by the bus side from the rise of the request until the acknowledge returns, and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_read_data"]
+to     = ["u_bus.hrdata"]
+reason = "held by the core from the rise of the acknowledge until the request falls, and taken by the bus only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_reset.u_bus_sync.stage1"]
+reason = "hresetn enters the bus domain only through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "rst_n enters the core domain through its two-stage synchronizer. Its test-mode bypass, ready_rst_n = test_mode ? rst_n : synchronized rst_n, was mapped to one OA222 whose consensus term still names rst_n, so the raw pin reaches the ready and reset registers in the netlist's structure although test_mode = 0 blocks it; the functional path is the synchronizer alone"

@@ -43,8 +43,12 @@ if {$stage eq "place"} {
     read_constraints $level
     set_routing_layers -signal $min_layer-$max_layer
 
+    # test_mode is held by case analysis, and repair would leave its net
+    # with every load on the port's driver.
     estimate_parasitics -placement
+    unset_case_analysis [get_ports test_mode]
     repair_design
+    set_case_analysis 0 [get_ports test_mode]
     detailed_placement
     optimize_mirroring
     check_placement -verbose
