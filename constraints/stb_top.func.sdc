@@ -114,9 +114,13 @@ set_input_delay  {*}$core -max 294  [get_ports rst_n]
 set_input_delay  {*}$core -min 0    [get_ports rst_n]
 set_input_delay  {*}$bus  -max 1250 [get_ports hresetn]
 set_input_delay  {*}$bus  -min 0    [get_ports hresetn]
+# Core reset pin to its synchronizer
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+# Resampled core reset, no hold check
 set_false_path -hold -from [get_ports rst_n]
+# Bus reset pin to its synchronizer
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+# Resampled bus reset, no hold check
 set_false_path -hold -from [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
@@ -128,6 +132,9 @@ set_false_path -hold -from [get_ports hresetn]
 # the shorter one, so that the data settles before the synchronized request
 # can be seen. Hold is not checked between unrelated clocks.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Unrelated clocks, no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Bridge data into the bus domain
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Unrelated clocks, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -92,6 +92,9 @@ set_input_delay  {*}$bus  -min 0    [get_ports hresetn]
 # so the functional crossings keep their functional bound and no hold check.
 # Every scan chain stays within one clock.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Unrelated clocks, no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Bridge data into the bus domain
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Unrelated clocks, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

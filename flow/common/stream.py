@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -33,7 +34,9 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.layer_map = layer_map(args.technology)
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, and places a
+    # block that it finds in no LEF as if its outline were empty.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.dbu = 0.00025
     config.produce_obstructions = False

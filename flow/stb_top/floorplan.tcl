@@ -128,8 +128,8 @@ clear_pins_from_straps
 # Pin escapes. A channel strap on M5 in line with a partition pin on M5
 # leaves that pin no straight way out, and the router then stacked vias
 # from M7 onto the pins, a row of cuts too close to pass. Such strap pieces
-# are taken out with their vias. The rails reach the channel grid through
-# the straps beside them.
+# are taken out with their vias and fill. The rails reach the channel grid
+# through the straps beside them.
 set pin_columns {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -153,10 +153,10 @@ foreach net_name {VDD VSS} {
         set straps {}
         set vias {}
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                lappend vias $box
-            } elseif {[[$box getTechLayer] getName] eq "M5"} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
                 lappend straps $box
+            } else {
+                lappend vias $box
             }
         }
         foreach strap $straps {
@@ -171,8 +171,10 @@ foreach net_name {VDD VSS} {
             }
             if {!$hit} continue
             foreach via $vias {
-                if {[$via xMin] >= [$strap xMin] && [$via xMax] <= [$strap xMax]
-                    && [$via yMin] >= [$strap yMin] && [$via yMax] <= [$strap yMax]} {
+                set via_x [expr {([$via xMin] + [$via xMax]) / 2}]
+                set via_y [expr {([$via yMin] + [$via yMax]) / 2}]
+                if {$via_x >= [$strap xMin] && $via_x <= [$strap xMax]
+                    && $via_y >= [$strap yMin] && $via_y <= [$strap yMax]} {
                     dict set doomed $via 1
                 }
             }
