@@ -244,6 +244,20 @@ gds_deps_stb_top   := gds-stb_shard gds-stb_link
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top with every partition's final netlist and SPEF, at SS and FF in
+# both modes, one session each
+.PHONY: flat-timing
+flat-timing: final-stb_top final-stb_shard final-stb_link
+	$(call stage,$@,$(BUILD)/stb_top/flat,$(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v \
+	  $(BUILD)/$(level)/final/$(level).spef) constraints/stb_top.func.sdc constraints/stb_top.shift.sdc \
+	  scripts/flat_timing scripts/flat_timing.tcl,\
+	  scripts/flat_timing --out $(BUILD)/stb_top/flat --threads $(THREADS) > $(BUILD)/stb_top/flat.log 2>&1 \
+	  || { tail -20 $(BUILD)/stb_top/flat/flat_timing.rpt; false; })
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 

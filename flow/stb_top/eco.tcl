@@ -65,16 +65,62 @@ set hold_slack  [sta::worst_slack -min]
 report_worst_slack -max
 report_worst_slack -min
 
+# Nets whose slew breaks its limit at some load, from the extracted wires.
+# The global route stage of the top repairs timing alone, so a long net
+# beside a partition can end over the limit.
+proc slew_violating_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
+            set net [get_nets -of_objects [get_pins $pin]]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+set slew_nets [slew_violating_nets]
+puts "eco: [llength $slew_nets] nets over their slew limit"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# A round runs only where the routed wires miss setup or hold. Fillers make
-# room for the new cells, only touched nets are routed again, and the rows
-# are filled once more.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# A round runs only where the routed wires miss setup, hold or slew. Fillers
+# make room for the new cells, only touched nets are routed again, and the
+# rows are filled once more. A net over its slew limit gets a strong buffer
+# at its driver, which then sees only a short wire.
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_nets] > 0} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
     remove_fillers
     global_route -start_incremental
+    foreach name $slew_nets {
+        set net [$block findNet $name]
+        set place {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            }
+        }
+        if {$place eq ""} {
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                set place [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            }
+        }
+        insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_L -location $place \
+            -buffer_name slew -net_name slew
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 5
     }
@@ -86,11 +132,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     filler_placement $fill_cells
     global_connect
     check_placement
-
     extract_routed $build_dir/final/$level.spef
     puts "\n==== $level eco: after repair"
     report_worst_slack -max
     report_worst_slack -min
+    puts "eco: [llength [slew_violating_nets]] nets over their slew limit"
 } else {
     puts "eco: nothing to repair"
 }

@@ -22,7 +22,9 @@ if {$stage eq "gpl"} {
     # Chains follow the placed flops. A second, incremental pass takes in
     # the scan wires and the port buffers.
     stitch_scan_chains $scan_band
+    unset_case_analysis [get_ports test_mode]
     buffer_ports
+    set_case_analysis 0 [get_ports test_mode]
     global_placement -incremental -density $place_density
 
     # Legal places for the checks and the early sign-off that read this stage
@@ -43,8 +45,8 @@ if {$stage eq "place"} {
     read_constraints $level
     set_routing_layers -signal $min_layer-$max_layer
 
-    # test_mode is held by case analysis, and repair would leave its net
-    # with every load on the port's driver.
+    # test_mode is held by case analysis, and port buffering and repair would
+    # leave its net with every load on the port's driver.
     estimate_parasitics -placement
     unset_case_analysis [get_ports test_mode]
     repair_design
