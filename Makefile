@@ -280,12 +280,26 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # Every level from its RTL to GDS and through its whole sign-off, partitions
 # first, since the top reads their routed views and their sign-off runs. A
 # level that fails does not stop the others, and make fails at the end.
-.PHONY: signoff images
+.PHONY: signoff images own-checks
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layouts: floorplan and scan targets
+# (utilization judged on the placed database, the rest on the final one),
+# scan shift through every chain, four-state runs and flat timing
+own-checks:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  scripts/check_floorplan $$level $(BUILD)/$$level/place/$$level.def || status=1; \
+	  scripts/check_floorplan $$level $(BUILD)/$$level/final/$$level.def || status=1; \
+	  $(MAKE) --no-print-directory scan-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory xprop xprop-netlist flat-timing || status=1; \
 	exit $$status
 
 images: $(addprefix image-,$(LEVELS))
