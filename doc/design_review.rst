@@ -99,9 +99,10 @@ that last exercised it (the run records list them) and its result.
      - One shared update bus, one shared command bus, and the responses of
        u_shard1, u_shard3 and the link merged east of x 128, about 300
        wires in all.
-     - global route of stb_top (fails, runs T1 to T4: open; the west
-       channel is nearly clear since the responses are merged east of the
-       link, run T4)
+     - routing of stb_top (runs T1 to T7: the responses are merged east
+       of the link, and the top routes with no violation once the link's
+       top edge is level with the shards', run T7) and the top's whole
+       sign-off run (T8)
    * - DR-09
      - Row SRAM data sampled inside the compare cycle left the SRAM path
        3 ps of slack before OCV, and a 10% derate on typical-only SRAM views
@@ -134,8 +135,9 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - Each level's chain count is set from its first synthesis and frozen
        with the pins.
-     - chain-length check in CI (passes, run P2); scan shift simulation
-       (not written)
+     - chain-length check in CI (passes, run P2); scan shift simulation of
+       every chain of the final netlists, 12, 16 and 73 chains of at most
+       654 flops (passes, runs R11, L9 and T8)
    * - RC-1
      - Leg B is cancelled and placed again in the same group, A releases,
        and the new B arms a group that the old rule had freed when both

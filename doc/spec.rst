@@ -794,9 +794,13 @@ queues about 8,400. The top's own logic gave 11,742 cells with 4,651
 registers, 30% over its estimate. Every figure comes from the synthesis
 runs of this revision, recorded in the run table.
 
+The top's own logic takes 3,422 um2 of cells in the routed layout of run
+T8, which is 15.6% of the L's 94,063 um2 less the partitions' 72,112 um2.
+With the partitions the L is 80.3% full. After synthesis of the frozen RTL
+the top's own logic has 13,008 cells with 5,305 registers (run T8).
+
 The split of each cycle between a partition port and the top stage beside it
-is set in the partition constraints. Its figures are added with the first
-placed timing.
+is set in the partition constraints.
 
 10.3  Throughput
 ----------------

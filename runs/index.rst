@@ -16,30 +16,37 @@ estimated wires and ideal clocks; routed figures are sign-off's, from
 extracted parasitics. Overflow is the global router's count of edges over
 capacity. The commit is that of the RTL and scripts the run used.
 
-=====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
-Run    Level       Stage        WNS (ps)  TNS (ps)   Hold      Overflow     DRC    Area (um2)  Commit
-=====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
-S1     stb_shard   synthesis    -38.5     --         --        --           --     9,302       9266774
-P1     stb_shard   placement    +29.7     0          --        --           --     --          (tree)  
-P1     stb_link    placement    +20.6     0          --        --           --     --          (tree)  
-P1     stb_top     placement    +27.8     0          --        --           --     --          (tree)  
-P2     stb_shard   placement    +14.4     0          --        --           --     4,161       9266774
-P2     stb_link    placement    +132.1    0          --        --           --     5,623       9266774
-P2     stb_top     placement    -26.1     -184.2     --        --           --     2,688       9266774
-R3     stb_shard   route        +87.4     0          +4.6      152          0      4,991       (tree)  
-L1     stb_link    route        +143.3    0          +5.2      0            0      6,083       (tree)  
-T1     stb_top     global rt.   +100.2    0          +5.1      28,977       --     --          (tree)  
-R7     stb_shard   sign-off     +114.8    0          +5.1      68           0      4,509       8a3ddc8
-L3     stb_link    sign-off     +188.7    0          +4.4      0            0      6,091       8a3ddc8
-T2     stb_top     global rt.   +154.4    0          +5.1      42,034       --     2,792       8a3ddc8
-T3     stb_top     global rt.   +20.5     --         -63.1     17,962       --     --          09a734a
-T4     stb_top     global rt.   +111.7    --         +5.8      5,723        --     --          c85d574  
-R8     stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       67874c3
-L4     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       67874c3
-R10    stb_shard   sign-off     +113.2    0          +4.8      72           0      4,473       b4fda08
-L6     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       c85d574
-L8     stb_link    sign-off     +175.2    0          +3.1      0            0      6,077       72cfcaf
-=====  ==========  ===========  ========  =========  ========  ===========  =====  ==========  =========
+===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
+Run  Level      Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Area (um2)  Commit
+===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
+S1   stb_shard  synthesis   -38.5     --        --     --        --      9,302       9266774
+P1   stb_shard  placement   +29.7     0         --     --        --      --          (tree)
+P1   stb_link   placement   +20.6     0         --     --        --      --          (tree)
+P1   stb_top    placement   +27.8     0         --     --        --      --          (tree)
+P2   stb_shard  placement   +14.4     0         --     --        --      4,161       9266774
+P2   stb_link   placement   +132.1    0         --     --        --      5,623       9266774
+P2   stb_top    placement   -26.1     -184.2    --     --        --      2,688       9266774
+R3   stb_shard  route       +87.4     0         +4.6   152       0       4,991       (tree)
+L1   stb_link   route       +143.3    0         +5.2   0         0       6,083       (tree)
+T1   stb_top    global rt.  +100.2    0         +5.1   28,977    --      --          (tree)
+R7   stb_shard  sign-off    +114.8    0         +5.1   68        0       4,509       8a3ddc8
+L3   stb_link   sign-off    +188.7    0         +4.4   0         0       6,091       8a3ddc8
+T2   stb_top    global rt.  +154.4    0         +5.1   42,034    --      2,792       8a3ddc8
+T3   stb_top    global rt.  +20.5     --        -63.1  17,962    --      --          09a734a
+T4   stb_top    global rt.  +111.7    --        +5.8   5,723     --      --          c85d574
+R8   stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       67874c3
+L4   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       67874c3
+R10  stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       b4fda08
+L6   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       c85d574
+L8   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       72cfcaf
+T5   stb_top    route       --        --        --     508       22,791  --          (tree)
+T6   stb_top    route       +36.0     0         +5.5   --        6       --          (tree)
+T7   stb_top    route       +83.9     0         +2.8   1,308     0       3,422       bdb65fb
+R11  stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       437dd0d
+L9   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
+T8   stb_top    sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
+F1   all        flat        +103.4    0         +4.0   --        --      --          95e80fa
+===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
 and its area includes the four SRAMs. Runs P1, R3, L1 and T1 used the
@@ -76,6 +83,31 @@ of 30 before the testbench's answers to its survivors, and M2, on the split
 merge (commit c85d574), caught 90% of the draw over all modules and 80% of
 the control draw, with 100% of lines and 99.6% of branches covered.
 
+T5 to T7 are the top's first detailed routes, recorded in their own
+record. T7 routed with no violation and met setup and hold on the layout
+tool's extracted timing. A whole sign-off run on T7's layout was
+stopped after 28 of its checks had reported. It failed the shift-mode timing
+from rst_n by 3.5 ns, the slew of four test_mode loads (368 ps against
+320), the crossings and the inputs that were not yet listed, six timing
+exceptions without a comment, the grid and IR drop (supply fill cut off
+where channel straps had been taken out) and LVS (the mirrored partitions
+misplaced in the GDS). Its other failures were open rows that nothing
+failed under any more. T8 is the top's whole sign-off
+run on the same floorplan once these were mended. It gives SIGNOFF PASS with all 29 checks: power
+209.0 mW for the whole chip on the workload, IR drop 1.159% against 1.5%,
+mutants 90% and 80%, coverage 100% of lines and 99.6% of branches, and no
+DRC or LVS fault. Its overflow is the count of gcell edges over the
+router's reduced capacity, each with free tracks left, as in T7. R11 and L9
+are the partitions' whole runs on the frozen RTL and the regenerated GDS,
+both SIGNOFF PASS with all 28 checks, and the top's levels check reads
+them. F1 is the flat timing of all three levels' final netlists with each
+level's SPEF at SS and FF in both modes, on the layouts of R11, L9 and T8:
+setup +103.4 ps at SS and hold +4.0 ps at FF, both in the func mode, with
+every loaded driver annotated. Its hold inside each block is within 0.1 ps
+of the blocks' own runs, and hold across block edges is +21.9 ps. The
+verdict lines of R11, L9 and T8 and the flat timing report are kept in
+``runs/excerpts``.
+
 2  Records
 ==========
 
@@ -87,5 +119,6 @@ A record of each run that decided something follows.
    r1_sram_clock
    r2_pins_on_straps
    t1_top_channels
+   t5_top_route
    b1_bench_contract
    m1_mutants
