@@ -78,8 +78,11 @@ Weaknesses found and listed:
 - In the top's netlist the test-mode reset bypass is one OA222 whose
   consensus term still names rst_n. The crossing check takes it as scheme
   "other" on the written reason, not verified.
-- The top's hold repair at global route added 3,952 delay cells, because
-  the top's tree clocks its west merge well after the shards' clock pins.
+- Hold repair added 5,477 delay cells to the top in run T8 (1,675 after
+  the clock tree, 2,698 at global route and 1,104 in the ECO). A timing
+  probe on run T5 showed the top's tree clocking the west merge about
+  170 ps after the shards' clock pins at the fast corner, and the tree's
+  balance against the partitions was not worked further.
 
 ## Building and testing
 
