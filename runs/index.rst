@@ -108,6 +108,13 @@ of the blocks' own runs, and hold across block edges is +21.9 ps. The
 verdict lines of R11, L9 and T8 and the flat timing report are kept in
 ``runs/excerpts``.
 
+Run C1 is ``make signoff`` on a clean clone of commit 11ddbae, in 61
+minutes on eight threads. It rebuilt every level from the RTL, and the
+shard's final DEF and netlist and the top's final DEF came out equal, byte
+for byte, to those of R11 and T8. The three whole runs gave SIGNOFF PASS
+(their lock check had no locked copies beside that clone, so it was not
+applicable there), and the own checks and flat timing passed.
+
 2  Records
 ==========
 

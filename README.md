@@ -25,8 +25,9 @@ levels give SIGNOFF PASS: the shard (run R11) and the link (run L9) at
 commit 437dd0d, and the top (run T8) at commit 95e80fa, which reads the
 partitions' routed views and their runs. The project's own checks pass on
 the same layouts: flat timing (run F1), the scan shift simulation of every
-chain, the four-state simulation and the floorplan check. The double-trigger
-revision is not built yet.
+chain, the four-state simulation and the floorplan check. `make signoff` on
+a clean clone (run C1) rebuilt every level and repeated these verdicts. The
+double-trigger revision is not built yet.
 
 RTL freeze is declared at commit c51799b, the last change to `rtl/`. From
 then on an RTL change needs a reason from a report, a review or a failing
