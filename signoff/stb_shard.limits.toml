@@ -27,3 +27,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.176
 uncertainty_ns = [0.008, 0.0353]
+
+# Outline fixed at RTL freeze for 50% utilization: 120.96 x 120.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 14632

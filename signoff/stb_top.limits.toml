@@ -85,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 18
+
+# Bounding box of the L fixed at RTL freeze: 398.304 x 265.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 105822
