@@ -79,10 +79,11 @@ to     = ["u_reset.u_bus_sync.stage1"]
 reason = "hresetn enters the bus domain only through its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-reason = "rst_n enters the core domain through its two-stage synchronizer. Its test-mode bypass, ready_rst_n = test_mode ? rst_n : synchronized rst_n, was mapped to one OA222 whose consensus term still names rst_n, so the raw pin reaches the ready and reset registers in the netlist's structure although test_mode = 0 blocks it; the functional path is the synchronizer alone"
+to     = ["u_reset.u_core_sync.stage1"]
+reason = "rst_n enters the core domain only through its two-stage synchronizer. The test-mode bypass is a kept AO22 cell, whose pin term test_mode = 0 blocks"
 
 # Inputs the base revision does not read
 [[allow]]

@@ -27,7 +27,12 @@ module stb_top_reset (
     );
 
     // The raw pin drives reset in test mode so that scan controls it.
-    assign ready_rst_n = test_mode ? rst_n : core_sync_n;
+    stb_reset_bypass u_core_bypass (
+        .test_mode (test_mode),
+        .pin_n     (rst_n),
+        .sync_n    (core_sync_n),
+        .reset_n   (ready_rst_n)
+    );
 
     // One flop for the top's own logic and one beside each partition. The
     // ready outputs run on ready_rst_n, one stage ahead of these.
@@ -48,6 +53,11 @@ module stb_top_reset (
         .sync_out (bus_sync_n)
     );
 
-    assign bus_rst_n = test_mode ? hresetn : bus_sync_n;
+    stb_reset_bypass u_bus_bypass (
+        .test_mode (test_mode),
+        .pin_n     (hresetn),
+        .sync_n    (bus_sync_n),
+        .reset_n   (bus_rst_n)
+    );
 
 endmodule
