@@ -61,7 +61,10 @@ rtl)
         done
         echo "$file"
     done > "$out/files.f"
-    echo "$out/cells/SEQ_L.v" >> "$out/files.f"
+    # The clock gates, and the reset bypass's inverter and AO22
+    for group in SEQ AO INVBUF; do
+        echo "$out/cells/${group}_L.v"
+    done >> "$out/files.f"
     echo "design: RTL $*" > "$log"
     ;;
 netlist)
