@@ -12,7 +12,10 @@ Guiyang-STB design review
 The architecture plan was reviewed before any design work, against the
 requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. That review gave findings DR-01 to DR-12. A second
-review of the revised plan gave findings RC-1 to RC-6. Every finding below
+review of the revised plan gave findings RC-1 to RC-6. A review of the
+signed-off base revision gave findings CL-1 to CL-5, and the change that
+answers CL-1 and CL-2 was reviewed again before its RTL (OC-1 to OC-10).
+The two Murphi models found OC-11 to OC-13 in the same change. Every finding below
 has a failing case that was worked through, and every fix is part of the
 plan, the Guiyang-STB interface and the Guiyang-STB specification. Later
 work that changes the architecture is reviewed the same way and added here.
@@ -184,6 +187,135 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - The index queue has 4 x 2 x SLOTS entries.
      - full, workload (pass, run B3)
+
+   * - CL-1
+     - Legs A and B of a group rest in two shards. A fires and is
+       released, and the client sends CLOSE before B's OCO_CANCELLED. The
+       link drops the owed cancel and frees the group, B stays live, and
+       when B crosses a second child order leaves. A CLOSE that overtakes
+       the ARM of a leg placed just before it does the same.
+     - High
+     - The client rules become advice. The top passes a CLOSE to the link
+       only once every earlier placement of each shard is answered, and
+       holds a placement into a closing group until GROUP_CLOSED. CLOSE
+       cancels every record of the group, and the group is freed only when
+       no record is left and every cancel is applied, each after the fire
+       of its leg (specification, sections 3.4, 4.3, 5 and 6).
+     - oco+close (passes, run B4), OCO message model and link admission
+       model (pass, run K2; the old CLOSE fails the message model)
+   * - CL-2
+     - The test-mode bypass of rst_n was mapped into one OA222 whose
+       consensus term still names rst_n, so the crossing stood as scheme
+       other on a written reason.
+     - Medium
+     - The bypass of both resets is a wrapper of kept library cells in the
+       shared library, and the rst_n crossing is a checked reset crossing.
+     - crossings (run T10), scan shift and four-state checks
+   * - CL-3
+     - Run T8 added 5,477 hold-delay cells to a top of 13,008 cells.
+     - Medium
+     - Hold repair no longer pads ends that meet hold, and input ports get
+       their hold delay once at the port instead of at every load.
+     - Record T9 (1,272 cells), run T10
+   * - CL-4
+     - Mutants of the cancel scan's reset, the link's response credits and
+       the refused AHB access change only cycle counts and survive.
+     - Low
+     - The interface states the link's response rate and what a refused
+       access leaves behind, and the rate and reset_bus runs check them.
+       The cancel scan's reset changes no port (record M3).
+     - rate, reset_bus (pass, run M3); the cancel scan's reset still
+       survives
+   * - CL-5
+     - The link is placed at 52.6% against the 50% its outline was fixed
+       for.
+     - Note
+     - The outline stays. The floorplan check reports the placed
+       utilization after CL-1.
+     - Floorplan check (run L10)
+   * - OC-1
+     - With ord_ready at 0, cancel-done answers held behind undecided fires
+       overflow the link's queue if the window reopens on arrival.
+     - High
+     - A cancel counts against the window of 4 until its answer is
+       applied.
+     - Link admission model (passes, run K2)
+   * - OC-2
+     - A snapshot compare of the CLOSE hold is lost when later answers run
+       the count past it while the CLOSE waits for a table entry.
+     - High
+     - Down-counters that stop at 0.
+     - OCO message model (passes, run K2), oco+close (passes, run B4)
+   * - OC-3
+     - A not-found answer counted at the index queue, or a fire arriving in
+       the cycle of the answer, lets the answer overtake its leg's fire.
+     - High
+     - A fire counts as decided at its compare, and the link's snapshot
+       includes a fire arriving in the same cycle.
+     - OCO message model (the variants without either hold fail),
+       oco+close (passes, run B4)
+   * - OC-4
+     - A CLOSE could finish while a replayed ARM of its group waits.
+     - Medium
+     - The second admission lane issues nothing while an ARM is in
+       flight, CLOSE included.
+     - Link admission model (passes; the variant without it fails, run K2)
+   * - OC-5
+     - An OCO placement held at the command head blocks every command
+       behind it, which the change had said were not held.
+     - Medium
+     - The interface states that the head blocks.
+     - oco+close (passes, run B4)
+   * - OC-6
+     - OCO_CANCELLED still meant only that the other leg released.
+     - Low
+     - The interface lists every reason.
+     - Interface, section 5
+   * - OC-7
+     - The lifetime properties did not allow for a decided child order
+       waiting for ord_ready, or for a core reset.
+     - Low
+     - The interface states both.
+     - oco+close (passes, run B4)
+   * - OC-8
+     - Counter widths were not given, and up to 84 fires can be decided
+       and unsent in a shard at SLOTS = 8.
+     - Low
+     - 8-bit counts in the shard, per-entry down-counts in the link, and
+       per-shard counts of at most 10 in the top.
+     - oco+close, rate (pass, run B4)
+   * - OC-9
+     - With test_mode at 1 the synchronizers' outputs and the bypass's
+       functional input cannot be tested by scan.
+     - Low
+     - None. Listed as a weakness.
+     - --
+   * - OC-10
+     - One client's duplicate legs can stall every shard's control lane
+       while ord_ready is 0.
+     - Low
+     - None. Listed as a weakness.
+     - --
+   * - OC-11
+     - A single answer count over all shards lets a quiet shard's later
+       answer stand in for a busy shard's earlier one, so the CLOSE
+       overtakes that leg's ARM.
+     - High
+     - Per-shard counts.
+     - OCO message model (the global-count variant fails P1, run K2)
+   * - OC-12
+     - A one-entry replay register loses an ARM that is already in S1 or
+       issuing.
+     - High
+     - At most one ARM in flight.
+     - Link admission model (the variant fails, run K2)
+   * - OC-13
+     - A DISARM can clear the last record of a closing group, which then
+       never finishes.
+     - Medium
+     - The finish rule is applied after CLOSE, DISARM and cancel-done, and
+       each waits for GROUP_CLOSED room.
+     - Link admission model (passes, run K2)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

@@ -156,19 +156,18 @@ CANCEL
   cancelled, or the index now holds another client's trigger). The client
   handle must be unique to one placement among all triggers that can still
   be in the book or owe a response. A cancelled OCO leg does not end its
-  group (section 7). A client places a leg of a group only after the
-  earlier placement of that leg in the group, if any, has had its final
-  outcome, and the new placement names the same instrument as the earlier
-  one. No placement names a group between its CLOSE and its GROUP_CLOSED.
+  group (section 7).
 
 CLOSE
-  Ends OCO group ``group``. The link drops any cancel of the group that is
-  still owed, waits for the answer of every cancel it has sent for the
-  group, frees the group and answers GROUP_CLOSED. A client sends CLOSE
-  only after every placement that named the group has had its final
-  outcome: REJECTED, CANCELLED, OCO_CANCELLED or a child order. A fire that
-  is still on its way to the link therefore never meets a freed group. A
-  CLOSE of a free group answers at once.
+  Ends the current lifetime of OCO group ``group`` (section 7). The top
+  passes the CLOSE to the link once every placement that it sent to a
+  shard before the CLOSE has been answered. The link then cancels every leg
+  of the group that may still rest, waits until each cancel is answered and
+  every fire of those legs has been decided, frees the group and answers
+  GROUP_CLOSED. A CLOSE of a free group answers at once. An OCO placement
+  that names a group whose CLOSE has not yet been answered waits at the
+  top's command head until GROUP_CLOSED, and the commands behind it wait
+  too.
 
 Requests that meet on one resource resolve as follows.
 
@@ -208,8 +207,10 @@ Code   Name             Meaning
 2      REJECTED         Placement or command refused, see reason
 3      CANCELLED        Client cancel removed the trigger
 4      NOT_FOUND        Client cancel found no matching trigger
-5      OCO_CANCELLED    The other leg of the group released, so this leg was
-                        removed from its row or its fire was suppressed
+5      OCO_CANCELLED    The link removed this leg from its row or
+                        suppressed its fire: the other leg released, the
+                        group is being closed, or a second live leg of the
+                        same number was placed
 6      GROUP_CLOSED     CLOSE finished, the group is free
 =====  ===============  ====================================================
 
@@ -231,6 +232,11 @@ between responses of different partitions. A shard's responses of one instrument
 leave in the order of their commands, and the ACCEPTED response of a
 trigger always leaves before its OCO_CANCELLED response. The top's own
 rejects (SEQ_SATURATED, BAD_COMMAND) can overtake earlier responses.
+
+The link's responses (GROUP_CLOSED, and OCO_CANCELLED for a suppressed fire)
+leave at a sustained rate of at least three in five cycles while rsp_ready
+is 1 and no shard response competes with them, for example for CLOSEs of
+free groups sent back to back.
 
 6  Child orders
 ===============
@@ -264,16 +270,41 @@ in flight.
 =============
 
 An OCO group holds two legs, 0 and 1, placed as ordinary triggers with
-``oco = 1``. The link keeps the group's state. The group is free after
-reset. The first leg's ARM makes it ARMED. The first fire of either leg
-releases the group and gives a child order. From then on the group is
-RELEASED: a fire of the other leg is suppressed, a resting other leg is
-cancelled, and so is a leg of either number placed later. Each suppressed or cancelled leg gets
-one OCO_CANCELLED response. Cancelling a leg by CANCEL, or a rejected
-placement, does not end or free the group, so a replaced leg stays bound
-to the group's released state. Only CLOSE frees a group, after every cancel
-that the link sent for the group has been answered. Under the client rules
-of section 4, no group ever releases two child orders between two CLOSEs.
+``oco = 1``. The link keeps the group's state. A lifetime of a group runs
+from reset, or from a GROUP_CLOSED of the group, to its next GROUP_CLOSED,
+and a leg belongs to the lifetime in which the link records it. Every leg
+placed before a CLOSE belongs to that CLOSE's lifetime or an earlier one.
+
+The group is free after reset. The first leg's ARM makes it ARMED. The
+first fire of either leg releases the group and gives a child order. From
+then on the group is RELEASED: a fire of the other leg is suppressed, a
+resting other leg is cancelled, and so is a leg of either number placed
+later. Each suppressed or cancelled leg gets one OCO_CANCELLED response.
+Cancelling a leg by CANCEL, or a rejected placement, does not end or free
+the group, so a replaced leg stays bound to the group's released state.
+
+The following hold for any order and timing of commands:
+
+* The legs of one lifetime release at most one child order between them.
+* When GROUP_CLOSED leaves, no leg of the lifetime rests and every fire of
+  those legs has been decided. A child order that was released before the
+  CLOSE finished can still wait for ``ord_ready`` and leave later, and an
+  OCO_CANCELLED of a leg on another partition can reach the client after
+  GROUP_CLOSED, since the order between partitions is free.
+* Every CLOSE gets GROUP_CLOSED while ``ord_ready`` and ``rsp_ready``
+  return to 1, unless a core reset ends it first.
+
+A client that follows three rules sees the clean outcomes: it sends CLOSE
+only after every placement of the group has had its final outcome
+(REJECTED, CANCELLED, OCO_CANCELLED or a child order), it places a leg
+again only after the earlier placement of that leg has had its final
+outcome and on the same instrument, and it places no leg of a group between
+the group's CLOSE and its GROUP_CLOSED. Otherwise the outcomes stay safe.
+A CLOSE that overtakes a fire can end the lifetime with its one child
+order or with both legs cancelled. A second live leg of one number is
+cancelled with OCO_CANCELLED, and a leg replaced on another instrument may
+be cancelled as such a second leg, depending on the order in which the
+link sees the old leg's removal and the new leg.
 
 8  Registers
 ============
@@ -328,9 +359,12 @@ Triggers, groups and queued child orders are lost in a core reset.
 
 An AHB reset ends any access in progress on the bus side. A write cut by
 hresetn takes effect completely, with its own address and data, or not at
-all. During the AHB reset hreadyout is 1 and hresp 0. The slave takes
-transfers from the third rising edge of hclk after hresetn rises, and the
-master keeps htrans IDLE until then. Core registers answer ERROR until the
+all. An access that ends with ERROR has no effect in the core and leaves a
+cut write as it was, even when the cut write reaches the core only after the
+bus half has left its reset. This holds for clk periods up to 40 ns (16
+hclk cycles). During the AHB reset hreadyout is 1 and hresp 0. The slave
+takes transfers from the third rising edge of hclk after hresetn rises, and
+the master keeps htrans IDLE until then. Core registers answer ERROR until the
 core's ready status has crossed into the hclk domain, at most 4 hclk cycles
 after md_ready rises.
 
@@ -376,9 +410,12 @@ scan_out        out    12       Scan chain outputs
 ==============  =====  =======  ============================================
 
 The link bounds its cancels to a shard to 4 outstanding (sent and not yet
-answered on cxd), so the shard's cancel queue of 4 never overflows. Cancel
-and cancel-done have no credit ports, and the link takes every cancel-done
-in the cycle it arrives.
+applied after their answer on cxd), so the shard's cancel queue of 4 and
+the link's cancel-done queue of 4 never overflow. Cancel and cancel-done
+have no credit ports, and the link takes every cancel-done in the cycle it
+arrives. A shard sends a cancel's answer only after every fire that it
+decided before the cancel's compare has left its fire port, so an answer
+never overtakes the fire of the leg that it names.
 
 ``upd_data`` carries the update as the shard uses it.
 

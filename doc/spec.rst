@@ -105,32 +105,33 @@ Bits        Name         Description
 
 The link keeps one 64-bit word for each of the 1,024 OCO groups in four
 fakeram_256x64 banks, selected by group bits 1:0 and addressed by group bits
-9:2. Each leg's location names the trigger that the link would cancel. The
-released state is not in the word but in a register array (section 4.2).
-The word's fields are given in the following table.
+9:2. A record stands for a leg that the link believes may still rest: its
+ARM has been admitted, and neither a DISARM nor a cancel of the link has
+removed the record since. The released state is not in the word but in a
+register array (section 4.2). The word's fields are given in the following
+table.
 
 ==========  ===========  =================================================
 Bits        Name         Description
 ==========  ===========  =================================================
-[0]         armed        An ARM has been admitted since the group was freed
-[1]         closing      A CLOSE has been admitted and not yet finished
-[6:2]       pending      Cancels sent and not yet answered, 0 to 16
-[7]         rest0        Leg 0 location is valid
-[25:8]      loc0         Leg 0 location, next table
-[26]        rest1        Leg 1 location is valid
-[44:27]     loc1         Leg 1 location
-[63:45]     --           Unused, 0
+[0]         closing      A CLOSE has been admitted and not yet finished
+[3:1]       pending      Cancels sent and not yet applied, 0 to 7
+[23:4]      record0      Record of leg 0
+[43:24]     record1      Record of leg 1
+[63:44]     spare        Record of a second live leg of either number
 ==========  ===========  =================================================
 
-A leg location is 18 bits, as listed below.
+A record is 20 bits, as listed below.
 
 ==========  ===========  =================================================
 Bits        Name         Description
 ==========  ===========  =================================================
-[1:0]       shard        Shard number
-[7:2]       row          Row
-[8]         side         Side
-[17:9]      index        Store index
+[0]         valid        The record holds a leg
+[1]         leg          Leg number (spare record only, 0 in the others)
+[3:2]       shard        Shard number
+[9:4]       row          Row
+[10]        side         Side
+[19:11]     index        Store index
 ==========  ===========  =================================================
 
 3  Shard
@@ -211,6 +212,13 @@ only if a valid slot of that row and side holds that index and the store
 entry holds that group and leg with oco = 1. A removal frees the store
 entry, compacts the row and sends OCO_CANCELLED on the response lane.
 
+The answer to a link cancel waits in a four-entry cancel-done queue until
+every fire that the shard decided at a compare before the cancel's own
+compare has left the fire port. The shard counts fires decided at the
+compare stage and fires sent, and each queue entry holds the decided count
+of its cancel. Answers leave in the order of the cancels, so a not-found
+answer never overtakes the fire of the leg that it names.
+
 3.5  Lanes to the link
 ----------------------
 
@@ -260,24 +268,35 @@ Two register arrays of 1,024 bits keep the group state that the fire lane
 needs, so that the fire lane never waits for an SRAM bank:
 
 * the released flag, set when a fire releases the group;
-* the owed-cancel bit, set when the group has a leg location that must be
-  cancelled, and cleared when the cancels for every such location are sent.
+* the owed-cancel bit, set when the group has a record whose cancel is
+  wanted and not yet sent.
 
-A fire reads and writes only these two arrays.
+A fire reads and writes only these two arrays. A record's cancel is wanted
+when the group is released or closing, and the spare record's cancel is
+always wanted.
 
 4.3  Cancels
 ------------
 
 A cancel engine takes groups whose owed-cancel bit is set. It reads the
-group word when that bank is free, sends a cancel for each valid leg
-location whose shard has fewer than 4 cancels outstanding, clears those
-locations, and adds the cancels to the word's pending count. The owed bit is
-cleared when no valid location is left. A full cancel channel or a busy bank
-therefore delays only the cancel, never a fire.
+group word when that bank is free and sends a cancel for each wanted record
+whose shard has fewer than 4 cancels outstanding, while pending is below 7.
+It clears each record that it cancels and adds the cancel to pending. The
+owed bit is cleared when no wanted record is left. A full cancel channel or
+a busy bank therefore delays only the cancel, never a fire.
 
-At most 16 cancels are outstanding, 4 per shard, so a queue of 16 takes every
-cancel-done without flow control. The per-shard outstanding count and the
-group's pending count drop when the cancel-done arrives.
+A cancel counts as outstanding from its sending until its answer is
+applied, so each shard's cancel-done queue of 4 takes every answer without
+flow control. An answer is applied only after every fire of its shard's
+lane that reached the link in the same cycle or earlier has passed the
+release decision. The link counts, per lane, the fires that arrived and
+the fires that were decided, and each cancel-done queue entry holds the
+arrival count of its cycle. The entry waits while that count lies between
+the lane's decided and arrived counts, since later fires can be decided
+while it waits for the bank. Applying an answer subtracts one from the
+group's pending count, whether the cancel removed its leg or found nothing.
+With the shard's rule of section 3.4, the fire of a cancelled leg, if it
+fired, has been decided when its cancel is applied.
 
 5  OCO group lifecycle
 ======================
@@ -313,130 +332,125 @@ A group is in one of three states. It is FREE after reset and after CLOSE
 has finished. It is ARMED once an ARM has been admitted and no fire has
 released it. It is RELEASED once a fire has been admitted, whether or not
 its ARM has arrived. RELEASED is read from the released flag, and the word
-keeps the rest: a closing bit, the count of cancels sent and not yet
-answered (pending), and for each leg a recorded bit, a cancel-sent bit and
-the location.
+keeps the rest: the closing bit, the pending count and three records. A
+lifetime of a group runs from one FREE state to the next, and a leg belongs
+to the lifetime in which its ARM is admitted.
 
 A cancelled or rejected leg does not end the group, and neither does a
-fired or suppressed one. Only CLOSE frees a group, and only once no cancel
-sent for it is unanswered. A leg that is replaced in the same group is
-therefore still bound to the group's released state, and under the client
-rules of section 5.4 no group releases two child orders between two CLOSEs.
+fired or suppressed one. Only CLOSE frees a group, and only once no record
+is valid and no cancel sent for the group is unapplied. Every leg of the
+lifetime is then known to be gone, and its fire, if any, has been decided,
+so the legs of a lifetime release at most one child order between them for
+any order and timing of client commands.
 
 5.3  Transitions
 ----------------
 
 The transitions are listed in the following table, where ``x`` is the leg
-that the message names. A message that the table does not list for a state
-cannot occur, and the OCO message model treats it as an error.
+that the message names. Records are matched on leg, shard, row, side and
+index.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 56
+   :widths: 16 16 68
 
    * - State
      - Message
-     - Next state
      - Action
-   * - FREE
+   * - any
      - ARM x
-     - ARMED
-     - Record x's location.
+     - Record the leg in record x if that is free, else in the spare
+       record if that is free. Otherwise the ARM waits in a one-entry replay
+       register and is issued again, taking turns with owed visits. The
+       second admission lane issues nothing while an ARM is in S1, in S2 or
+       in the replay register, so at most one ARM is in flight, the
+       register never overflows and no CLOSE or DISARM overtakes a
+       replayed ARM. The lane therefore admits at most one ARM every three
+       cycles. Set the owed bit if the record's cancel is wanted
+       (RELEASED, closing, or the spare record). The first ARM of a FREE
+       group makes it ARMED.
    * - FREE or ARMED
      - fire x
-     - RELEASED
-     - Child order. Set the released flag and the owed bit.
-   * - any
-     - DISARM x
-     - same
-     - Clear x's record if its location equals the DISARM's.
-   * - FREE
-     - CLOSE
-     - FREE
-     - GROUP_CLOSED at once.
-   * - ARMED
-     - ARM x
-     - ARMED
-     - Record x's location, replacing an earlier record of x.
-   * - RELEASED
-     - ARM x
-     - RELEASED
-     - Record x's location and set the owed bit, whichever leg x is.
+     - Child order. Set the released flag and the owed bit. A closing
+       group that has not released is released as well.
    * - RELEASED
      - fire x
-     - RELEASED
      - Suppress the fire and send OCO_CANCELLED for x.
-   * - ARMED or RELEASED
+   * - any
+     - DISARM x
+     - Clear one record whose leg and location equal the DISARM's,
+       record x ahead of the spare record. A fired leg and a replacement
+       that took its index can both match, and clearing one is safe
+       because the other's cancel is applied only after its fire.
+   * - any
      - owed visit
-     - same
-     - For every recorded leg whose cancel is not yet sent and whose shard
-       has fewer than 4 cancels outstanding, send the cancel, set its
-       cancel-sent bit and add one to pending. Leave the owed bit set
-       while a recorded leg still waits for its window.
-   * - ARMED or RELEASED
-     - cancel-done x
-     - same
-     - Subtract one from pending.
+     - Cancel wanted records as section 4.3 gives, clearing each and
+       adding one to pending. Leave the owed bit set while a wanted record
+       remains.
+   * - any
+     - cancel-done
+     - Subtract one from pending, once the lane's earlier fires are
+       decided (section 4.3).
+   * - FREE
+     - CLOSE
+     - GROUP_CLOSED at once.
    * - ARMED or RELEASED
      - CLOSE
-     - same, closing
-     - Set closing, clear the leg records and drop the owed bit.
+     - Set closing and the owed bit, so every record is cancelled.
    * - closing
-     - ARM x
-     - same
-     - Ignored. The client rules exclude it.
-   * - closing
-     - pending reaches 0
-     - FREE
-     - Clear the word and the released flag, send GROUP_CLOSED.
+     - no valid record and pending 0
+     - Clear the word and the released flag, send GROUP_CLOSED. The group
+       is FREE. The rule is applied after every operation, so a CLOSE, a
+       cancel-done or a DISARM can finish the group, and each of them
+       issues only with room for a GROUP_CLOSED.
 
-A release cancels every recorded leg, the winner's own record included.
-The cancel of the winner's record is answered not found, unless a
-replacement of the winning leg already rests at the same index, in which
-case that replacement is removed with OCO_CANCELLED, as it would be in any
-case once its ARM met the released group. A DISARM clears a record only if
-the location matches, so a late DISARM never clears the record of a later
+A release cancels every record, the winner's own included. The cancel of
+the winner's record is answered not found, unless a replacement of the
+winning leg already rests at the same index, in which case that
+replacement is removed with OCO_CANCELLED, as it would be in any case once
+its ARM met the released group. A DISARM clears a record only if the
+location matches, so a late DISARM never clears the record of a later
 placement.
 
 The link admits a CLOSE only after every control message that was in its
-four control queues when the CLOSE arrived. A CLOSE for a group that is
-already closing waits at the head of the link's command queue until the
-group is FREE, and then finishes at once. At most four CLOSEs wait at once.
+four control queues when the CLOSE arrived, and never while the replay
+register holds an ARM. A CLOSE for a group that is already closing waits
+until the group is FREE, and then finishes at once. At most four CLOSEs
+wait at once.
 
 5.4  Ordering rules
 -------------------
 
 The lifecycle depends on four ordering rules between lanes that have no
-common queue, and on the client.
+common queue. None of them depends on the client.
 
-1. An ARM reaches the link before the CLOSE that follows it. The ARM and
-   the ACCEPTED of a leg leave the shard in the same cycle, and the ARM
-   needs two cycles to reach the link. The ACCEPTED must leave the block
-   and the client's CLOSE come back through the command path, which takes
-   longer. The link admits a CLOSE only after every control message that
-   was in its four control queues when the CLOSE arrived.
-2. The ACCEPTED of a leg leaves the block before its OCO_CANCELLED. The
+1. Every leg placed before a CLOSE has its ARM admitted before the CLOSE.
+   The top passes a CLOSE to the link only once every placement it sent to
+   a shard before the CLOSE has been answered (section 6). A shard sends an
+   OCO leg's ARM in the cycle of its ACCEPTED, and both cross one top
+   stage, so the ARM is then in the link's control queue or one stage
+   behind it, and the link admits the CLOSE only after it.
+2. No leg enters a closing group from a placement after its CLOSE. The top
+   holds an OCO placement to a group whose CLOSE is not yet answered at
+   its command head until GROUP_CLOSED (section 6). Without this rule, such
+   a leg could fire before its ARM is admitted and count in the closing
+   lifetime, and then take part in the next one.
+3. A cancel's answer is applied after the fire of its leg, if any, has been
+   decided (sections 3.4 and 4.3). Without this rule, a not-found answer
+   could free the group ahead of a queued fire, which would then release
+   the next lifetime.
+4. The ACCEPTED of a leg leaves the block before its OCO_CANCELLED. The
    ACCEPTED reaches the top's response merge within two cycles of the
    placement, while a suppressed fire of the leg cannot reach the east
-   merge in fewer than eight. Each merge sends responses in order of
-   arrival (section 6).
-3. A client sends CLOSE only after every placement that named the group
-   has had its final outcome (REJECTED, CANCELLED, OCO_CANCELLED or a child
-   order), as the Guiyang-STB interface, section 4, requires. A leg whose
-   fire is still on its way to the link has no final outcome yet, so a
-   CLOSE never frees a group under a queued fire. Without this rule, a
-   link cancel to a leg whose fire is queued would be answered not found,
-   CLOSE would free the group, and the queued fire would release the next
-   use of the group.
-4. A client places a leg of a group only after the earlier placement of
-   that leg, if any, has had its final outcome, and on the same instrument.
-   The earlier leg's ARM and DISARM then travel on the same control lane as
-   the new ARM and reach the link first. On another shard's lane the new
-   ARM could be admitted first and the late ARM of the earlier leg would
-   overwrite its location. No placement names a group between its CLOSE
-   and its GROUP_CLOSED. The group word keeps one
-   location per leg, so two resting triggers of one leg would leave one of
-   them out of the group's cancels.
+   merge in fewer than eight, and a link cancel is sent only after the ARM
+   is admitted. Each merge sends responses in order of arrival (section 6).
+
+A client that follows the advice of the Guiyang-STB interface, section 7,
+sees the clean outcomes. Other clients get safe outcomes: a second live
+leg of one number, and a leg placed while its group closes, are cancelled
+with OCO_CANCELLED. Such a client can fill the replay register, and with
+the cancel window full and ``ord_ready`` at 0 that stalls the control lanes
+of every shard until ``ord_ready`` returns.
 
 6  Top
 ======
@@ -449,7 +463,20 @@ queue per shard, fed on credits. It forms each shard's update from the
 market update, with a reference price and a present bit per side.
 
 The router stamps the sequence on each placement and routes placements and
-cancels by instrument and CLOSE to the link. The sequence counter is 38 bits
+cancels by instrument and CLOSE to the link. The router counts, for each
+shard, the placements sent to it and not yet answered (ACCEPTED or REJECTED
+at the shard's response port, after one register stage). A CLOSE waits in
+a CLOSE register with four down-counters, loaded with those counts when it
+enters. Each drops with its own shard's answers and stops at 0, and the
+CLOSE goes to the link once all four are 0. A single count over all
+shards would not serve, because a later placement answered by a quiet
+shard would stand in for an earlier one still queued at a busy shard. Commands behind the CLOSE keep going
+to the shards, and a second CLOSE waits at the command head while the
+register is full. The router keeps the groups of up to four CLOSEs that
+the link has not yet answered, and a CLOSE goes to the link only with a
+free entry. An OCO placement to a group in that table or in the CLOSE
+register waits at the command head until no entry names the group, each
+GROUP_CLOSED at the link's response port clearing one entry of its group. The sequence counter is 38 bits
 and starts at 0 after a core reset. It saturates at ``2^38 - 1``, so at most
 ``2^38 - 1`` placements are stamped per core reset. Once it has saturated,
 placements are rejected with SEQ_SATURATED until the next core reset, and a
@@ -832,9 +859,6 @@ leaves each shard three free cycles in four for write-backs.
 11  Verification
 ================
 
-None of the items in this section has been run yet. Each result is added
-with the run that produces it.
-
 The self-checking top-level testbench is the single bench for all levels.
 It is written from this specification and the Guiyang-STB interface, never
 by the RTL's author, and it checks every port against a reference model of
@@ -850,6 +874,13 @@ workload        Sustained random mix on all shards, checked against the
 oco             OCO lifecycles: release, suppression, leg replacement, late
                 arms, held fire lanes, CLOSE with cancels outstanding and
                 group reuse, also with ord_ready and rsp_ready held low.
+                Then CLOSE while both legs rest, just after a release, just
+                after a placement and racing each leg's fire, placements
+                around GROUP_CLOSED, a leg placed twice or replaced on
+                another instrument, and a client that sends any command at
+                any time. The lifetime properties of section 5.2 are
+                checked at every GROUP_CLOSED and on every group at the
+                end.
 full            Full rows and a full store, and back-to-back crossing updates
                 on three instruments of one shard with full rows.
 cancel          Client cancels by index and handle, link cancels, and both
@@ -873,23 +904,91 @@ ends.
 The acceptance check that no group ever releases both legs is asserted in
 every run.
 
-Two Murphi models check the OCO protocol before its RTL, both planned and
-not yet written:
+Two Murphi models check the OCO protocol, and ``make model`` runs them
+outside CI. The OCO message model follows the messages of section 5.1 as
+queues, with the top's CLOSE hold, the shards and the link, and a message
+that a state does not expect is an error. The link admission model follows
+the link's fire lane and second admission lane cycle by cycle, with the
+register arrays, the group banks and their bypasses, the cancel engine and
+the cancel-done hold.
 
-* The OCO message model has two shards, one group and a reusable store
-  index, with the messages of section 5.1 as queues. A message that a state
-  does not expect is an error. It checks that no group releases both legs
-  between two CLOSEs, that every cancel is answered, that a group is never
-  freed while a fire of its legs can still arrive, and that nothing
-  deadlocks.
-* The link admission model follows the fire and control lanes cycle by
-  cycle, with the released flags, owed-cancel bits, group banks, the
-  same-group compare and its bypass, and the cancel engine, for two groups
-  in one bank. It checks that each group's effects apply in admission order
-  and that a fire is never held by the cancel path.
+The message model has two shards with two store entries each, one group,
+three OCO placements, one client cancel, one CLOSE and one cancel in flight
+per shard. With one CLOSE the group has two lifetimes, so a leg can still
+be armed in the lifetime after GROUP_CLOSED. The client follows no rule,
+and the client and the market can stop at any point, after which every
+CLOSE must complete. Shards, store entries, legs and handles are symmetric
+in the model, and a placement that no check can read any more is dropped
+from the state. To stay within five minutes the model leaves out plain
+placements, a second CLOSE and the link's wait for a free group, other
+groups, instruments and sides, and every response to the client except the
+placement answers that the router counts. An owed visit sends its cancels
+one step at a time, so every order of them is explored. The run explores
+4,629,271 states in about 200 s on four threads, three quarters of it in
+the liveness check of P3. An ARM admitted while the group closes cannot
+occur: a run in which it is an error explores the same 4,629,271 states
+without one.
 
-What the models find, what their writer decided and what a model leaves out
-to stay within five minutes are added to this section when they have run.
+Each rule that keeps OCO groups safe without client rules is removed in
+one variant of the message model, and every variant must fail on the
+property that the rule protects, as the following table lists. A variant runs on one thread, so its trace
+is a shortest one.
+
+==========================================  =====  =====  =========
+Rule removed                                Fails  Steps  States
+==========================================  =====  =====  =========
+CLOSE keeps its records and owed cancels    P2     9      3,090
+Not found waits for earlier fires (shard)   P2     14     122,541
+Cancel-done waits for earlier fires (link)  P2     15     215,283
+CLOSE waits for placement answers           P1     19     1,485,662
+CLOSE counts answers per shard              P1     22     41,218
+OCO placement held for a closing group      P1     19     8,836
+Spare record                                P3     9      3,299
+==========================================  =====  =====  =========
+
+Without the per-shard count or the closing-group hold, a leg of the next
+lifetime can also be removed by the closing lifetime's cancel, at the same
+depth as the double release. These two variants therefore report every
+error and run at their smallest sizes, two OCO placements on one store
+entry per shard and no client cancel, with one plain placement for the
+global count. Without the spare record a second live leg waits in the
+replay register for good once the client and the market stop, so the
+control lanes and every later CLOSE stall, which the model reports as a
+deadlock.
+
+The link admission model has two fire lanes and two shards, one group, one
+store index per shard, a cancel window of one per shard, two output slots,
+three OCO placements, two fires and one CLOSE. The four control lanes and
+the CLOSE queue are one queue in the model. The control lane issues nothing
+while an ARM is in S1, in S2 or in the one-entry replay register, and the
+replayed ARM takes turns with owed visits while cancel-done applications
+keep their priority. A group is freed by a CLOSE, a DISARM or a cancel-done
+once closing is set, no record is valid and pending is 0. Each cancel-done
+waits until the fires of its lane that were undecided when it arrived,
+including one arriving in the same cycle, have been decided. Every S2
+operation is compared with a sequential reference in admission order, and
+the model checks that a group is never freed while one of its fires,
+cancels or ARMs is still in the link, that no group releases twice in one
+lifetime, that no queue or output overflows and that nothing deadlocks.
+Because a CLOSE is admitted only with no ARM in flight and the router holds
+later placements, an ARM never reaches a closing group, which the model
+asserts. The run explores 2,947,323 states in about 90 s on four threads,
+and 14 covers are hit. Client cancels and so DISARM, a second group or
+CLOSE, the router and the shards' own ordering (checked by the message
+model) are left out at these sizes.
+
+Two variants of the admission model let the control lane issue behind an
+ARM in flight, and each must fail as the following table lists.
+
+==========================================  ======================  =====  =======
+Variant                                     Fails                   Steps  States
+==========================================  ======================  =====  =======
+One-entry replay register                   ARM lost                18     340,880
+Three-entry replay queue, CLOSE not held    ARM left for next life  24     424,482
+==========================================  ======================  =====  =======
+
+The first runs with five placements, one fire and no CLOSE, the second with
+one fire.
 The models run outside CI, and each counterexample becomes a testbench case.
 
 Mutants run from the first landing whose testbench passes, and a surviving

@@ -2,88 +2,134 @@
 -- link_admission.m    Link admission and group word pipeline, per cycle
 -- ===========================================================================
 -- Reduced from the design: two fire lanes and shards instead of four, one
--- head register per lane, two groups on two banks, leg L of every group
--- resting in shard L, a cancel window of one per shard instead of four,
--- three fires, three ARMs and two CLOSEs. The four control lanes and the
--- CLOSE queue are one queue here, so the CLOSE barrier holds by
--- construction (the message model checks it). DISARM, client cancels and
--- leg locations are left out. The response output is always ready, so only
--- the child-order output stalls admission. The owed scan may offer any owed
--- group in any cycle, or none, and either lane may hold the older head.
+-- head register per lane, one group (GROUPS 2 puts two groups on two
+-- banks), one store index per shard, leg and group (so a second live leg
+-- sits on the other shard), a cancel window of one per shard instead of
+-- four, two output slots, and small budgets of placements, fires and
+-- CLOSEs. Client cancels, and so DISARM, are off at these sizes (CANCELS 1
+-- turns them on). The four control lanes and the CLOSE queue are one queue
+-- here, so the CLOSE barrier holds by construction. The router holds
+-- placements of a closing group, and a shard answers a cancel at once, so
+-- its fires have left it by then (the message model checks both). At most
+-- one CLOSE per group is in the link. The response output is always ready,
+-- so only the child-order output stalls admission. The owed scan may offer
+-- any owed group in any cycle, or none, and either lane may hold the older
+-- head.
 
 -- ===========================================================================
 -- Sizes
 -- ===========================================================================
 const
   LANES       : 2;
-  GROUPS      : 2;
+  GROUPS      : 1;
   HEADS       : 1;
   DEPTH       : 1;
-  FIRES       : 3;
-  ARMS        : 3;
-  CLOSES      : 2;
   WINDOW      : 1;
-  SLOTS       : 4;
+  SLOTS       : 2;
   PENDING_MAX : 7;
+  SPARE       : 2;
+  INDICES     : 1;
+  PLACES      : 3;
+  CANCELS     : 0;
+  FIRES       : 2;
+  CLOSES      : 1;
+
+  -- The control lane issues nothing while an ARM is in S1, S2 or the
+  -- replay register, so one replay entry is enough and no DISARM or CLOSE
+  -- passes a replayed ARM. With SERIAL_ARM at 0 the register needs three
+  -- entries and a CLOSE must also wait for a replayed ARM of its group
+  -- (FIX_CLOSE_REPLAY 1). Either part alone fails.
+  SERIAL_ARM       : 1;
+  REPLAY_DEPTH     : 1;
+  FIX_CLOSE_REPLAY : 0;
 
 type
   lane_t       : 0 .. LANES - 1;
   group_t      : 0 .. GROUPS - 1;
   leg_t        : 0 .. 1;
-  tag_t        : 0 .. FIRES;
+  index_t      : 0 .. INDICES - 1;
+  record_ix_t  : 0 .. SPARE;
   head_count_t : 0 .. HEADS;
   count_t      : 0 .. DEPTH;
+  window_t     : 0 .. WINDOW;
+  replay_count_t : 0 .. REPLAY_DEPTH;
   slot_t       : 0 .. SLOTS;
   pending_t    : 0 .. PENDING_MAX;
+  ahead_t      : 0 .. HEADS + 2;
 
-  -- a leg's final outcome is its child order, its suppression or its removal
-  leg_state_t : enum { L_NONE, L_RESTING, L_FIRED, L_DONE };
+  -- a placement at one location, as the shard sees it
+  place_t : enum { P_NONE, P_RESTING, P_FIRED, P_DISARMING };
 
   fire_t : record
     group : group_t;
-    tag   : tag_t;
+    leg   : leg_t;
+    index : index_t;
   end;
 
   stage_t : record
     valid : boolean;
     lane  : lane_t;
     group : group_t;
-    tag   : tag_t;
+    leg   : leg_t;
+    index : index_t;
     flag  : boolean;
   end;
 
-  ctl_kind_t : enum { ARM, CLOSE };
+  ctl_kind_t : enum { ARM, DISARM, CLOSE };
   ctl_t : record
     kind  : ctl_kind_t;
     group : group_t;
     leg   : leg_t;
+    shard : lane_t;
+    index : index_t;
   end;
 
-  leg_word_t : record
-    recorded : boolean;
-    sent     : boolean;
+  record_t : record
+    valid : boolean;
+    leg   : leg_t;
+    shard : lane_t;
+    index : index_t;
   end;
 
   word_t : record
     closing : boolean;
     pending : pending_t;
-    legs    : array [leg_t] of leg_word_t;
+    rec     : array [record_ix_t] of record_t;
   end;
 
-  bank_op_t : enum { OP_ARM, OP_CLOSE, OP_VISIT, OP_DONE };
+  bank_op_t : enum { OP_ARM, OP_DISARM, OP_CLOSE, OP_VISIT, OP_DONE };
   bank_stage_t : record
-    valid   : boolean;
-    op      : bank_op_t;
-    group   : group_t;
-    leg     : leg_t;
-    removed : boolean;
-    stored  : word_t;
+    valid  : boolean;
+    op     : bank_op_t;
+    group  : group_t;
+    leg    : leg_t;
+    shard  : lane_t;
+    index  : index_t;
+    replay : boolean;
+    stored : word_t;
+  end;
+
+  result_t : record
+    next_word  : word_t;
+    send       : array [lane_t] of boolean;
+    send_leg   : array [lane_t] of leg_t;
+    send_index : array [lane_t] of index_t;
+    replay     : boolean;
+    free       : boolean;
+    owed_set   : boolean;
+    owed_clear : boolean;
   end;
 
   cancel_t : record
-    valid   : boolean;
-    group   : group_t;
-    removed : boolean;
+    group : group_t;
+    leg   : leg_t;
+    index : index_t;
+  end;
+
+  done_t : record
+    group : group_t;
+    ahead : ahead_t;
+    fresh : boolean;
   end;
 
 -- ===========================================================================
@@ -91,51 +137,61 @@ type
 -- ===========================================================================
 var
   -- fire lanes, A and B, outputs
-  fire_queue  : array [lane_t] of array [0 .. HEADS - 1] of fire_t;
-  fire_count  : array [lane_t] of head_count_t;
-  stage_a     : stage_t;
-  stage_b     : stage_t;
-  last_valid  : boolean;
-  last_group  : group_t;
-  ord_held    : slot_t;
-  cancel_held : slot_t;
-  closed_held : slot_t;
+  fire_queue   : array [lane_t] of array [0 .. HEADS - 1] of fire_t;
+  fire_count   : array [lane_t] of head_count_t;
+  stage_a      : stage_t;
+  stage_b      : stage_t;
+  last_valid   : boolean;
+  last_group   : group_t;
+  ord_held     : slot_t;
+  cancel_held  : slot_t;
+  closed_held  : slot_t;
 
   -- flag arrays and group words
-  released    : array [group_t] of boolean;
-  owed        : array [group_t] of boolean;
-  word        : array [group_t] of word_t;
+  released     : array [group_t] of boolean;
+  owed         : array [group_t] of boolean;
+  word         : array [group_t] of word_t;
 
-  -- control lane, visits, bank pipeline
-  ctl_queue   : array [0 .. DEPTH - 1] of ctl_t;
-  ctl_count   : count_t;
-  ca_valid    : boolean;
-  ca          : ctl_t;
-  visit_valid : boolean;
-  visit_group : group_t;
-  prefer_visit: boolean;
-  done_turn   : lane_t;
-  s1          : bank_stage_t;
-  s2          : bank_stage_t;
-  s2_flag     : boolean;
-  s2_hit      : boolean;
-  s2_same     : boolean;
-  prev_free   : boolean;
+  -- control lane, replay, visits, bank pipeline
+  ctl_queue    : array [0 .. DEPTH - 1] of ctl_t;
+  ctl_count    : count_t;
+  ca_valid     : boolean;
+  ca           : ctl_t;
+  replay_queue : array [0 .. REPLAY_DEPTH - 1] of ctl_t;
+  replay_count : replay_count_t;
+  replay_busy  : boolean;
+  visit_valid  : boolean;
+  visit_group  : group_t;
+  prefer_visit : boolean;
+  done_turn    : lane_t;
+  s1           : bank_stage_t;
+  s2           : bank_stage_t;
+  s2_flag      : boolean;
+  s2_hit       : boolean;
+  s2_same      : boolean;
+  prev_free    : boolean;
 
-  -- cancels in flight and answers queued, per shard
-  cxl         : array [lane_t] of cancel_t;
-  done        : array [lane_t] of cancel_t;
+  -- cancels at the shards and answers queued in the link
+  cxl_queue    : array [lane_t] of array [0 .. WINDOW - 1] of cancel_t;
+  cxl_count    : array [lane_t] of window_t;
+  done_queue   : array [lane_t] of array [0 .. WINDOW - 1] of done_t;
+  done_count   : array [lane_t] of window_t;
+
+  -- sequential reference, in admission order
+  ref_released : array [group_t] of boolean;
+  ref_owed     : array [group_t] of boolean;
+  ref_word     : array [group_t] of word_t;
 
   -- shards, client and checker
-  leg_state   : array [group_t] of array [leg_t] of leg_state_t;
-  group_released : array [group_t] of boolean;
-  close_sent  : array [group_t] of boolean;
-  fires_left  : 0 .. FIRES;
-  arms_left   : 0 .. ARMS;
-  closes_left : 0 .. CLOSES;
-  next_tag    : array [lane_t] of tag_t;
-  last_tag    : array [lane_t] of tag_t;
-  idle        : boolean;
+  place        : array [group_t] of array [leg_t] of array [lane_t] of
+                 array [index_t] of place_t;
+  life_released: array [group_t] of boolean;
+  close_sent   : array [group_t] of boolean;
+  places_left  : 0 .. PLACES;
+  cancels_left : 0 .. CANCELS;
+  fires_left   : 0 .. FIRES;
+  closes_left  : 0 .. CLOSES;
+  idle         : boolean;
 
 -- ===========================================================================
 -- Functions
@@ -155,39 +211,86 @@ begin
   return false;
 end;
 
-function cancel_in_flight(g : group_t) : boolean;
+function undecided(l : lane_t) : ahead_t;
 begin
-  return (exists l : lane_t do
-            (cxl[l].valid & cxl[l].group = g) | (done[l].valid & done[l].group = g)
-          endexists) |
-         (s1.valid & s1.op = OP_DONE & s1.group = g);
+  return fire_count[l] + ((stage_a.valid & stage_a.lane = l) ? 1 : 0) +
+         ((stage_b.valid & stage_b.lane = l) ? 1 : 0);
 end;
 
-function arm_in_flight(g : group_t; leg : leg_t) : boolean;
+function cancels_of(g : group_t) : pending_t;
+var n : pending_t;
+begin
+  n := 0;
+  for l : lane_t do
+    for i := 0 to WINDOW - 1 do
+      if i < cxl_count[l] & cxl_queue[l][i].group = g then
+        n := n + 1;
+      endif;
+      if i < done_count[l] & done_queue[l][i].group = g then
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  if s1.valid & s1.op = OP_DONE & s1.group = g then
+    n := n + 1;
+  endif;
+  if s2.valid & s2.op = OP_DONE & s2.group = g then
+    n := n + 1;
+  endif;
+  return n;
+end;
+
+function arm_in_flight(g : group_t) : boolean;
 begin
   for i := 0 to DEPTH - 1 do
-    if i < ctl_count & ctl_queue[i].kind = ARM & ctl_queue[i].group = g &
-       ctl_queue[i].leg = leg then
+    if i < ctl_count & ctl_queue[i].kind = ARM & ctl_queue[i].group = g then
       return true;
     endif;
   endfor;
-  return (ca_valid & ca.kind = ARM & ca.group = g & ca.leg = leg) |
-         (s1.valid & s1.op = OP_ARM & s1.group = g & s1.leg = leg) |
-         (s2.valid & s2.op = OP_ARM & s2.group = g & s2.leg = leg);
+  return (ca_valid & ca.kind = ARM & ca.group = g) |
+         (exists i : 0 .. REPLAY_DEPTH - 1 do
+            i < replay_count & replay_queue[i].group = g
+          endexists) |
+         (s1.valid & s1.op = OP_ARM & s1.group = g);
 end;
 
-function bank_busy(g : group_t) : boolean;
+function arm_ahead() : boolean;
 begin
-  return (s1.valid & s1.group = g) | (s2.valid & s2.group = g);
+  return replay_count > 0 | (s1.valid & s1.op = OP_ARM) | (s2.valid & s2.op = OP_ARM);
+end;
+
+function wanted(w : word_t; flag : boolean; r : record_ix_t) : boolean;
+begin
+  return w.rec[r].valid & (r = SPARE | flag | w.closing);
+end;
+
+function want_any(w : word_t; flag : boolean) : boolean;
+begin
+  return exists r : record_ix_t do wanted(w, flag, r) endexists;
+end;
+
+function record_leg(w : word_t; r : record_ix_t) : leg_t;
+begin
+  if r = SPARE then
+    return w.rec[r].leg;
+  endif;
+  return r;
+end;
+
+procedure clear_record(var x : record_t);
+begin
+  x.valid := false;
+  x.leg := 0;
+  x.shard := 0;
+  x.index := 0;
 end;
 
 procedure clear_word(var w : word_t);
 begin
   w.closing := false;
   w.pending := 0;
-  for leg : leg_t do
-    w.legs[leg].recorded := false;
-    w.legs[leg].sent := false;
+  for r : record_ix_t do
+    clear_record(w.rec[r]);
   endfor;
 end;
 
@@ -197,26 +300,89 @@ begin
   stage.valid := false;
 end;
 
-procedure pop_fire(l : lane_t);
+-- ===========================================================================
+-- Group word transition
+-- ===========================================================================
+-- Both the S2 stage (with its forwarded word and flag) and the sequential
+-- reference (with the word and flag in admission order) run this.
+function step(op : bank_stage_t; w : word_t; flag : boolean) : result_t;
+var
+  res  : result_t;
+  room : array [lane_t] of boolean;
+  r    : record_ix_t;
 begin
-  for i := 0 to HEADS - 1 do
-    if i < HEADS - 1 then
-      fire_queue[l][i] := fire_queue[l][i + 1];
-    endif;
+  res.next_word := w;
+  res.replay := false;
+  res.free := false;
+  for l : lane_t do
+    res.send[l] := false;
+    res.send_leg[l] := 0;
+    res.send_index[l] := 0;
+    room[l] := cxl_count[l] + done_count[l] < WINDOW;
   endfor;
-  undefine fire_queue[l][HEADS - 1];
-  fire_count[l] := fire_count[l] - 1;
-end;
 
-procedure pop_ctl();
-begin
-  for i := 0 to DEPTH - 1 do
-    if i < DEPTH - 1 then
-      ctl_queue[i] := ctl_queue[i + 1];
+  switch op.op
+  case OP_ARM:
+    if !w.rec[op.leg].valid then
+      res.next_word.rec[op.leg].valid := true;
+      res.next_word.rec[op.leg].shard := op.shard;
+      res.next_word.rec[op.leg].index := op.index;
+    elsif !w.rec[SPARE].valid then
+      res.next_word.rec[SPARE].valid := true;
+      res.next_word.rec[SPARE].leg := op.leg;
+      res.next_word.rec[SPARE].shard := op.shard;
+      res.next_word.rec[SPARE].index := op.index;
+    else
+      res.replay := true;
     endif;
-  endfor;
-  undefine ctl_queue[DEPTH - 1];
-  ctl_count := ctl_count - 1;
+
+  case OP_DISARM:
+    if w.rec[op.leg].valid & w.rec[op.leg].shard = op.shard &
+       w.rec[op.leg].index = op.index then
+      clear_record(res.next_word.rec[op.leg]);
+    elsif w.rec[SPARE].valid & w.rec[SPARE].leg = op.leg &
+          w.rec[SPARE].shard = op.shard & w.rec[SPARE].index = op.index then
+      clear_record(res.next_word.rec[SPARE]);
+    endif;
+
+  -- one cancel per shard and cycle
+  case OP_VISIT:
+    for i : record_ix_t do
+      r := i;
+      if wanted(w, flag, r) & room[w.rec[r].shard] &
+         !res.send[w.rec[r].shard] & res.next_word.pending < PENDING_MAX then
+        res.send[w.rec[r].shard] := true;
+        res.send_leg[w.rec[r].shard] := record_leg(w, r);
+        res.send_index[w.rec[r].shard] := w.rec[r].index;
+        clear_record(res.next_word.rec[r]);
+        res.next_word.pending := res.next_word.pending + 1;
+      endif;
+    endfor;
+
+  case OP_DONE:
+    assert w.pending > 0 "cancel-done with no cancel pending";
+    res.next_word.pending := w.pending - 1;
+
+  case OP_CLOSE:
+    res.next_word.closing := true;
+  endswitch;
+
+  res.free := (op.op = OP_CLOSE | op.op = OP_DISARM | op.op = OP_DONE) &
+              res.next_word.closing & res.next_word.pending = 0 &
+              !exists x : record_ix_t do res.next_word.rec[x].valid endexists &
+              !(FIX_CLOSE_REPLAY = 1 &
+                exists i : 0 .. REPLAY_DEPTH - 1 do
+                  i < replay_count & replay_queue[i].group = op.group
+                endexists);
+  res.owed_set := !res.free &
+                  (op.op = OP_CLOSE |
+                   ((op.op = OP_ARM | op.op = OP_VISIT) &
+                    want_any(res.next_word, flag)));
+  res.owed_clear := res.free | (op.op = OP_VISIT & !want_any(res.next_word, flag));
+  if res.free then
+    clear_word(res.next_word);
+  endif;
+  return res;
 end;
 
 -- ===========================================================================
@@ -226,6 +392,8 @@ startstate "reset"
 begin
   undefine fire_queue;
   undefine ctl_queue;
+  undefine cxl_queue;
+  undefine done_queue;
   undefine stage_a;
   undefine stage_b;
   stage_a.valid := false;
@@ -238,6 +406,9 @@ begin
   ctl_count := 0;
   ca_valid := false;
   undefine ca;
+  replay_count := 0;
+  replay_busy := false;
+  undefine replay_queue;
   visit_valid := false;
   undefine visit_group;
   prefer_visit := false;
@@ -250,25 +421,29 @@ begin
   prev_free := false;
   for l : lane_t do
     fire_count[l] := 0;
-    undefine cxl[l];
-    undefine done[l];
-    cxl[l].valid := false;
-    done[l].valid := false;
-    next_tag[l] := 0;
-    last_tag[l] := 0;
+    cxl_count[l] := 0;
+    done_count[l] := 0;
   endfor;
   for g : group_t do
     released[g] := false;
     owed[g] := false;
     clear_word(word[g]);
-    group_released[g] := false;
+    ref_released[g] := false;
+    ref_owed[g] := false;
+    clear_word(ref_word[g]);
+    life_released[g] := false;
     close_sent[g] := false;
     for leg : leg_t do
-      leg_state[g][leg] := L_NONE;
+      for l : lane_t do
+        for i : index_t do
+          place[g][leg][l][i] := P_NONE;
+        endfor;
+      endfor;
     endfor;
   endfor;
+  places_left := PLACES;
+  cancels_left := CANCELS;
   fires_left := FIRES;
-  arms_left := ARMS;
   closes_left := CLOSES;
   idle := false;
 end;
@@ -277,7 +452,8 @@ end;
 -- One clock cycle
 -- ===========================================================================
 -- Every stage reads the registers as they were at the start of the cycle,
--- and every write takes effect at its end.
+-- and every write takes effect at its end. In admission order the S2
+-- operation of a cycle comes before the fire decided in that cycle.
 ruleset ord_ready : boolean; older : lane_t; scan : 0 .. GROUPS do
 rule "cycle"
   true
@@ -293,25 +469,21 @@ var
   suppress_now  : boolean;
   g             : group_t;
   w             : word_t;
-  next_word     : word_t;
   flag_s2       : boolean;
-  active        : boolean;
-  room          : array [lane_t] of boolean;
-  send          : array [leg_t] of boolean;
-  want_next     : boolean;
-  free_now      : boolean;
-  owed_set      : boolean;
-  owed_clear    : boolean;
+  res           : result_t;
+  ref           : result_t;
+  write_valid   : boolean;
+  write_group   : group_t;
   closed_room   : boolean;
   done_any      : boolean;
   done_lane     : lane_t;
-  take_ca       : boolean;
+  ctl_ready     : boolean;
+  ctl_op        : ctl_t;
+  ctl_replay    : boolean;
+  take_ctl      : boolean;
   take_visit    : boolean;
-  ca_ready      : boolean;
   visit_ready   : boolean;
   issue         : bank_stage_t;
-  write_valid   : boolean;
-  write_group   : group_t;
 begin
   idle := false;
 
@@ -327,43 +499,12 @@ begin
   endif;
 
   -- ------------------------------------------------------------------------
-  -- Decision in B, with the release of the previous cycle bypassed
+  -- Group word stage S2, then the reference
   -- ------------------------------------------------------------------------
-  release_now := false;
-  order_now := false;
-  suppress_now := false;
-  undefine release_group;
-  if stage_b.valid then
-    g := stage_b.group;
-    assert stage_b.tag > last_tag[stage_b.lane]
-      "fires of one lane decided out of order";
-    last_tag[stage_b.lane] := stage_b.tag;
-    assert leg_state[g][stage_b.lane] = L_FIRED "fire without a fired leg";
-    leg_state[g][stage_b.lane] := L_DONE;
-    cover "release bypassed to the next fire"
-      !stage_b.flag & last_valid & last_group = g;
-    if stage_b.flag | (last_valid & last_group = g) then
-      suppress_now := true;
-    else
-      assert !group_released[g] "group released twice";
-      release_now := true;
-      release_group := g;
-      order_now := true;
-    endif;
-  endif;
-
-  -- ------------------------------------------------------------------------
-  -- Group word stage S2
-  -- ------------------------------------------------------------------------
-  free_now := false;
-  owed_set := false;
-  owed_clear := false;
-  for leg : leg_t do
-    send[leg] := false;
-  endfor;
   write_valid := s2.valid;
   undefine write_group;
-  undefine next_word;
+  undefine res;
+  undefine ref;
   if s2.valid then
     g := s2.group;
     write_group := g;
@@ -372,122 +513,189 @@ begin
     else
       w := s2.stored;
     endif;
-    assert w = word[g] "group word stage missed a write";
     cover "word taken from the previous write" s2_same & !prev_free;
     cover "release caught by the S1 compare" s2_hit & !s2_flag;
     cover "flag of a group freed just ahead" s2_same & prev_free;
     flag_s2 := !(s2_same & prev_free) & (s2_flag | s2_hit);
-    assert flag_s2 = group_released[g] "group word stage saw a stale flag";
-    active := flag_s2 & !w.closing;
+    res := step(s2, w, flag_s2);
+    ref := step(s2, ref_word[g], ref_released[g]);
 
-    for l : lane_t do
-      room[l] := (cxl[l].valid ? 1 : 0) + (done[l].valid ? 1 : 0) < WINDOW;
-    endfor;
+    assert res = ref "group word stage differs from the reference";
+    assert res.free | !res.next_word.closing | res.next_word.pending > 0 |
+           (exists x : record_ix_t do res.next_word.rec[x].valid endexists) |
+           (FIX_CLOSE_REPLAY = 1 &
+            exists i : 0 .. REPLAY_DEPTH - 1 do
+              i < replay_count & replay_queue[i].group = g
+            endexists)
+      "closing group left with nothing to wait for";
 
-    next_word := w;
-    cover "ARM and release of one group in one cycle"
-      s2.op = OP_ARM & release_now & release_group = g;
-    if s2.op = OP_ARM & !w.closing then
-      next_word.legs[s2.leg].recorded := true;
-      next_word.legs[s2.leg].sent := false;
-    endif;
-    -- pending also counts answers still queued or in the pipeline, so it
-    -- can pass the window and has a limit of its own
-    if s2.op = OP_VISIT & active then
-      for leg : leg_t do
-        if w.legs[leg].recorded & !w.legs[leg].sent & room[leg] &
-           next_word.pending < PENDING_MAX then
-          send[leg] := true;
-          next_word.legs[leg].sent := true;
-          next_word.pending := next_word.pending + 1;
+    cover "ARM recorded in the spare record"
+      s2.op = OP_ARM & !res.replay & w.rec[s2.leg].valid;
+    cover "ARM replayed" s2.op = OP_ARM & res.replay;
+    cover "replayed ARM recorded" s2.op = OP_ARM & s2.replay & !res.replay;
+    cover "visit leaves a cancel owed for lack of window"
+      s2.op = OP_VISIT & want_any(res.next_word, flag_s2);
+    cover "CLOSE finishes at once" s2.op = OP_CLOSE & res.free;
+    -- The serial lane admits a CLOSE only with no ARM in flight, and the
+    -- router holds later placements of the group, so this row of the word
+    -- transition cannot be reached. It is asserted here instead of covered.
+    assert SERIAL_ARM = 0 | !(s2.op = OP_ARM & w.closing)
+      "ARM admitted while its group closes";
+    cover "three records valid"
+      forall r : record_ix_t do res.next_word.rec[r].valid endforall;
+
+    -- the replay register
+    if s2.op = OP_ARM then
+      if s2.replay then
+        replay_busy := false;
+        if !res.replay then
+          for i := 0 to REPLAY_DEPTH - 1 do
+            if i < REPLAY_DEPTH - 1 then
+              replay_queue[i] := replay_queue[i + 1];
+            endif;
+          endfor;
+          undefine replay_queue[REPLAY_DEPTH - 1];
+          replay_count := replay_count - 1;
         endif;
-      endfor;
-    endif;
-    if s2.op = OP_DONE then
-      assert w.pending > 0 "cancel-done with no cancel pending";
-      next_word.pending := w.pending - 1;
-      if s2.removed & w.legs[s2.leg].sent then
-        next_word.legs[s2.leg].recorded := false;
-        next_word.legs[s2.leg].sent := false;
+      elsif res.replay then
+        assert replay_count < REPLAY_DEPTH "replay register lost an ARM";
+        replay_queue[replay_count].kind := ARM;
+        replay_queue[replay_count].group := g;
+        replay_queue[replay_count].leg := s2.leg;
+        replay_queue[replay_count].shard := s2.shard;
+        replay_queue[replay_count].index := s2.index;
+        replay_count := replay_count + 1;
       endif;
     endif;
-    if s2.op = OP_CLOSE then
-      next_word.closing := true;
-      for leg : leg_t do
-        next_word.legs[leg].recorded := false;
-        next_word.legs[leg].sent := false;
-      endfor;
-    endif;
 
-    want_next := exists leg : leg_t do
-      next_word.legs[leg].recorded & !next_word.legs[leg].sent
-    endexists;
-    free_now := (s2.op = OP_CLOSE | s2.op = OP_DONE) & next_word.closing &
-                next_word.pending = 0;
-    owed_set := (s2.op = OP_ARM | s2.op = OP_VISIT) & active & want_next;
-    cover "visit leaves a cancel owed for lack of window"
-      s2.op = OP_VISIT & active & want_next;
-    owed_clear := s2.op = OP_CLOSE | (s2.op = OP_VISIT & !(active & want_next));
-
-    if free_now then
+    if res.free then
       assert !fire_in_link(g) "group freed while one of its fires is in the link";
-      assert !(exists l : lane_t do
-                 (cxl[l].valid & cxl[l].group = g) | (done[l].valid & done[l].group = g)
-               endexists) &
-             !(s1.valid & s1.op = OP_DONE & s1.group = g)
+      assert cancels_of(g) = 1 & s2.op = OP_DONE | cancels_of(g) = 0
         "group freed while a cancel is unanswered";
-      clear_word(next_word);
+      assert !arm_in_flight(g) "group freed while one of its ARMs is in flight";
+      assert forall leg : leg_t do forall l : lane_t do forall i : index_t do
+               place[g][leg][l][i] != P_RESTING & place[g][leg][l][i] != P_FIRED
+             endforall endforall endforall
+        "group freed while one of its legs rests or fires";
+    endif;
+  endif;
+
+  -- ------------------------------------------------------------------------
+  -- Decision in B, with the release of the previous cycle bypassed
+  -- ------------------------------------------------------------------------
+  release_now := false;
+  order_now := false;
+  suppress_now := false;
+  undefine release_group;
+  if stage_b.valid then
+    g := stage_b.group;
+    assert place[g][stage_b.leg][stage_b.lane][stage_b.index] = P_FIRED
+      "fire without a fired leg";
+    place[g][stage_b.leg][stage_b.lane][stage_b.index] := P_NONE;
+    for i := 0 to WINDOW - 1 do
+      if i < done_count[stage_b.lane] & done_queue[stage_b.lane][i].ahead > 0 then
+        done_queue[stage_b.lane][i].ahead := done_queue[stage_b.lane][i].ahead - 1;
+      endif;
+    endfor;
+    cover "release bypassed to the next fire"
+      !stage_b.flag & last_valid & last_group = g;
+    if stage_b.flag | (last_valid & last_group = g) then
+      suppress_now := true;
+    else
+      release_now := true;
+      release_group := g;
+      order_now := true;
+    endif;
+    assert release_now = !(ref_released[g] & !(write_valid & ref.free & write_group = g))
+      "fire decision differs from the reference";
+    cover "fire releases a closing group" release_now & ref_word[g].closing;
+    if release_now then
+      assert !life_released[g] "group released twice in one lifetime";
     endif;
   endif;
 
   -- ------------------------------------------------------------------------
   -- Issue S0: cancel-dones first, then control and visits in turn
   -- ------------------------------------------------------------------------
-  closed_room := ((s1.valid & (s1.op = OP_CLOSE | s1.op = OP_DONE)) ? 1 : 0) +
-                 ((s2.valid & (s2.op = OP_CLOSE | s2.op = OP_DONE)) ? 1 : 0) +
+  closed_room := ((s1.valid & (s1.op = OP_CLOSE | s1.op = OP_DONE | s1.op = OP_DISARM)) ? 1 : 0) +
+                 ((s2.valid & (s2.op = OP_CLOSE | s2.op = OP_DONE | s2.op = OP_DISARM)) ? 1 : 0) +
                  closed_held < SLOTS;
   done_any := false;
   undefine done_lane;
-  for step := 0 to LANES - 1 do
+  for offset := 0 to LANES - 1 do
     if !done_any then
-      done_lane := (done_turn + step) % LANES;
-      if done[done_lane].valid & closed_room &
-         !(s2.valid & s2.group = done[done_lane].group) then
-        done_any := true;
+      done_lane := (done_turn + offset) % LANES;
+      if done_count[done_lane] > 0 then
+        cover "cancel-done waits for an earlier fire"
+          done_queue[done_lane][0].ahead > 0;
+        if done_queue[done_lane][0].ahead = 0 & closed_room &
+           !(s2.valid & s2.group = done_queue[done_lane][0].group) then
+          done_any := true;
+        endif;
       endif;
     endif;
   endfor;
-  ca_ready := ca_valid & !(s2.valid & s2.group = ca.group) &
-              (ca.kind != CLOSE | closed_room);
+
+  -- the replay register holds the control lane while it is full
+  ctl_replay := replay_count > 0;
+  if ctl_replay then
+    ctl_ready := !replay_busy;
+    ctl_op := replay_queue[0];
+  else
+    ctl_ready := ca_valid & !(SERIAL_ARM = 1 & arm_ahead());
+    cover "control lane waits behind an ARM in flight"
+      ca_valid & SERIAL_ARM = 1 & arm_ahead();
+    if ca_valid then
+      ctl_op := ca;
+    else
+      undefine ctl_op;
+    endif;
+  endif;
+  ctl_ready := ctl_ready & !(s2.valid & s2.group = ctl_op.group) &
+               (ctl_op.kind = ARM | closed_room);
   visit_ready := visit_valid & !(s2.valid & s2.group = visit_group);
-  take_ca := !done_any & ca_ready & (!visit_ready | !prefer_visit);
-  take_visit := !done_any & visit_ready & !take_ca;
+  take_ctl := !done_any & ctl_ready & (!visit_ready | !prefer_visit);
+  take_visit := !done_any & visit_ready & !take_ctl;
 
   clear_stage(issue);
   if done_any then
     issue.valid := true;
     issue.op := OP_DONE;
-    issue.group := done[done_lane].group;
-    issue.leg := done_lane;
-    issue.removed := done[done_lane].removed;
-    undefine done[done_lane];
-    done[done_lane].valid := false;
+    issue.group := done_queue[done_lane][0].group;
+    issue.replay := false;
+    for i := 0 to WINDOW - 1 do
+      if i < WINDOW - 1 then
+        done_queue[done_lane][i] := done_queue[done_lane][i + 1];
+      endif;
+    endfor;
+    undefine done_queue[done_lane][WINDOW - 1];
+    done_count[done_lane] := done_count[done_lane] - 1;
     done_turn := (done_lane + 1) % LANES;
-  elsif take_ca then
+  elsif take_ctl then
     issue.valid := true;
-    issue.op := (ca.kind = ARM) ? OP_ARM : OP_CLOSE;
-    issue.group := ca.group;
-    issue.leg := ca.leg;
+    switch ctl_op.kind
+    case ARM:    issue.op := OP_ARM;
+    case DISARM: issue.op := OP_DISARM;
+    case CLOSE:  issue.op := OP_CLOSE;
+    endswitch;
+    issue.group := ctl_op.group;
+    issue.replay := ctl_replay;
+    if ctl_op.kind != CLOSE then
+      issue.leg := ctl_op.leg;
+      issue.shard := ctl_op.shard;
+      issue.index := ctl_op.index;
+    endif;
   elsif take_visit then
     issue.valid := true;
     issue.op := OP_VISIT;
     issue.group := visit_group;
+    issue.replay := false;
   endif;
   if issue.valid then
     issue.stored := word[issue.group];
   endif;
-  if take_ca | take_visit then
-    prefer_visit := take_ca;
+  if take_ctl | take_visit then
+    prefer_visit := take_ctl;
   endif;
 
   -- ------------------------------------------------------------------------
@@ -498,7 +706,7 @@ begin
     s2_flag := released[s1.group];
     s2_hit := release_now & release_group = s1.group;
     s2_same := s2.valid & s2.group = s1.group;
-    prev_free := s2_same & free_now;
+    prev_free := s2_same & res.free;
   else
     s2_flag := false;
     s2_hit := false;
@@ -519,15 +727,20 @@ begin
   assert !(fire_count[0] > 0 | fire_count[1] > 0) | !ord_room | !rsp_room | go
     "a waiting fire was not admitted";
   if go then
-    cover "fire admitted while a cancel waits for its window"
-      exists x : group_t do owed[x] endexists &
-      exists l : lane_t do cxl[l].valid | done[l].valid endexists;
+    cover "fire admitted while the bank is busy" s1.valid | s2.valid;
     stage_a.valid := true;
     stage_a.lane := pick;
     stage_a.group := fire_queue[pick][0].group;
-    stage_a.tag := fire_queue[pick][0].tag;
+    stage_a.leg := fire_queue[pick][0].leg;
+    stage_a.index := fire_queue[pick][0].index;
     undefine stage_a.flag;
-    pop_fire(pick);
+    for i := 0 to HEADS - 1 do
+      if i < HEADS - 1 then
+        fire_queue[pick][i] := fire_queue[pick][i + 1];
+      endif;
+    endfor;
+    undefine fire_queue[pick][HEADS - 1];
+    fire_count[pick] := fire_count[pick] - 1;
   else
     undefine stage_a;
     stage_a.valid := false;
@@ -540,13 +753,22 @@ begin
   endif;
 
   -- control admission register and visit register
-  if (!ca_valid | take_ca) & ctl_count > 0 then
+  if (!ca_valid | (take_ctl & !ctl_replay)) & ctl_count > 0 then
     ca_valid := true;
     ca := ctl_queue[0];
-    pop_ctl();
-  elsif take_ca then
+    for i := 0 to DEPTH - 1 do
+      if i < DEPTH - 1 then
+        ctl_queue[i] := ctl_queue[i + 1];
+      endif;
+    endfor;
+    undefine ctl_queue[DEPTH - 1];
+    ctl_count := ctl_count - 1;
+  elsif take_ctl & !ctl_replay then
     ca_valid := false;
     undefine ca;
+  endif;
+  if take_ctl & ctl_replay then
+    replay_busy := true;
   endif;
   if !visit_valid | take_visit then
     if scan < GROUPS then
@@ -560,33 +782,41 @@ begin
     endif;
   endif;
 
-  -- word write, flag arrays and cancels
+  -- word write, cancels, flag arrays and the reference
   if write_valid then
-    word[write_group] := next_word;
-    for leg : leg_t do
-      if send[leg] then
-        assert !cxl[leg].valid "cancel window overrun";
-        cxl[leg].valid := true;
-        cxl[leg].group := write_group;
+    word[write_group] := res.next_word;
+    ref_word[write_group] := ref.next_word;
+    for l : lane_t do
+      if res.send[l] then
+        assert cxl_count[l] < WINDOW "cancel window overrun";
+        cxl_queue[l][cxl_count[l]].group := write_group;
+        cxl_queue[l][cxl_count[l]].leg := res.send_leg[l];
+        cxl_queue[l][cxl_count[l]].index := res.send_index[l];
+        cxl_count[l] := cxl_count[l] + 1;
       endif;
     endfor;
   endif;
   for x : group_t do
     released[x] := (released[x] | (release_now & release_group = x)) &
-                   !(free_now & write_group = x);
-    owed[x] := (owed[x] & !(owed_clear & write_group = x)) |
-               (owed_set & write_group = x) |
+                   !(write_valid & res.free & write_group = x);
+    owed[x] := (owed[x] & !(write_valid & res.owed_clear & write_group = x)) |
+               (write_valid & res.owed_set & write_group = x) |
                (release_now & release_group = x);
+    if write_valid & write_group = x then
+      ref_released[x] := ref_released[x] & !ref.free;
+      ref_owed[x] := (ref_owed[x] & !ref.owed_clear) | ref.owed_set;
+    endif;
+    if release_now & release_group = x then
+      ref_released[x] := true;
+      ref_owed[x] := true;
+    endif;
   endfor;
   if release_now then
-    group_released[release_group] := true;
+    life_released[release_group] := true;
   endif;
-  if free_now then
-    group_released[write_group] := false;
+  if write_valid & res.free then
+    life_released[write_group] := false;
     close_sent[write_group] := false;
-    for leg : leg_t do
-      leg_state[write_group][leg] := L_NONE;
-    endfor;
   endif;
 
   -- outputs
@@ -606,87 +836,127 @@ begin
     assert cancel_held < SLOTS "response output overflow";
     cancel_held := cancel_held + 1;
   endif;
-  if free_now then
+  if write_valid & res.free then
     assert closed_held < SLOTS "GROUP_CLOSED output overflow";
     closed_held := closed_held + 1;
   endif;
+
+  -- wait counts are taken at the clock edge
+  for l : lane_t do
+    for i := 0 to WINDOW - 1 do
+      if i < done_count[l] then
+        done_queue[l][i].fresh := false;
+      endif;
+    endfor;
+  endfor;
 end;
 endruleset;
 
 -- ===========================================================================
 -- Shards and client, between clock edges
 -- ===========================================================================
-ruleset l : lane_t; g : group_t do
-  rule "shard sends a fire"
-    fires_left > 0 & fire_count[l] < HEADS & leg_state[g][l] = L_RESTING
-  ==>
-  begin
-    idle := false;
-    fire_queue[l][fire_count[l]].group := g;
-    next_tag[l] := next_tag[l] + 1;
-    fire_queue[l][fire_count[l]].tag := next_tag[l];
-    fire_count[l] := fire_count[l] + 1;
-    leg_state[g][l] := L_FIRED;
-    fires_left := fires_left - 1;
-  end;
-endruleset;
-
--- A leg is placed again only after its last placement's final outcome
-ruleset g : group_t; leg : leg_t do
+-- Any placement at a free location, except into a closing group
+ruleset g : group_t; leg : leg_t; l : lane_t; i : index_t do
   rule "shard sends an ARM"
-    arms_left > 0 & ctl_count < DEPTH & !close_sent[g] &
-    (leg_state[g][leg] = L_NONE | leg_state[g][leg] = L_DONE)
+    places_left > 0 & ctl_count < DEPTH & !close_sent[g] & place[g][leg][l][i] = P_NONE
   ==>
   begin
     idle := false;
     ctl_queue[ctl_count].kind := ARM;
     ctl_queue[ctl_count].group := g;
     ctl_queue[ctl_count].leg := leg;
+    ctl_queue[ctl_count].shard := l;
+    ctl_queue[ctl_count].index := i;
     ctl_count := ctl_count + 1;
-    leg_state[g][leg] := L_RESTING;
-    arms_left := arms_left - 1;
+    place[g][leg][l][i] := P_RESTING;
+    places_left := places_left - 1;
+  end;
+
+  rule "client cancels a leg"
+    cancels_left > 0 & place[g][leg][l][i] = P_RESTING
+  ==>
+  begin
+    idle := false;
+    place[g][leg][l][i] := P_DISARMING;
+    cancels_left := cancels_left - 1;
+  end;
+
+  -- other shards' control messages may overtake it
+  rule "shard sends a DISARM"
+    ctl_count < DEPTH & place[g][leg][l][i] = P_DISARMING
+  ==>
+  begin
+    idle := false;
+    ctl_queue[ctl_count].kind := DISARM;
+    ctl_queue[ctl_count].group := g;
+    ctl_queue[ctl_count].leg := leg;
+    ctl_queue[ctl_count].shard := l;
+    ctl_queue[ctl_count].index := i;
+    ctl_count := ctl_count + 1;
+    place[g][leg][l][i] := P_NONE;
+  end;
+
+  rule "shard sends a fire"
+    fires_left > 0 & fire_count[l] < HEADS & place[g][leg][l][i] = P_RESTING
+  ==>
+  begin
+    idle := false;
+    fire_queue[l][fire_count[l]].group := g;
+    fire_queue[l][fire_count[l]].leg := leg;
+    fire_queue[l][fire_count[l]].index := i;
+    fire_count[l] := fire_count[l] + 1;
+    for c := 0 to WINDOW - 1 do
+      if c < done_count[l] & done_queue[l][c].fresh then
+        cover "cancel-done counts a fire of its own cycle" true;
+        done_queue[l][c].ahead := done_queue[l][c].ahead + 1;
+      endif;
+    endfor;
+    place[g][leg][l][i] := P_FIRED;
+    fires_left := fires_left - 1;
   end;
 endruleset;
 
--- CLOSE only after every placement of the group has its final outcome
 ruleset g : group_t do
   rule "client sends CLOSE"
-    closes_left > 0 & ctl_count < DEPTH & !close_sent[g] &
-    (leg_state[g][0] = L_DONE | leg_state[g][1] = L_DONE) &
-    forall leg : leg_t do
-      leg_state[g][leg] = L_NONE | leg_state[g][leg] = L_DONE
-    endforall
+    closes_left > 0 & ctl_count < DEPTH & !close_sent[g]
   ==>
   begin
     idle := false;
     ctl_queue[ctl_count].kind := CLOSE;
     ctl_queue[ctl_count].group := g;
-    ctl_queue[ctl_count].leg := 0;
+    undefine ctl_queue[ctl_count].leg;
+    undefine ctl_queue[ctl_count].shard;
+    undefine ctl_queue[ctl_count].index;
     ctl_count := ctl_count + 1;
     close_sent[g] := true;
     closes_left := closes_left - 1;
   end;
 endruleset;
 
--- The shard answers a link cancel at once, removing the leg if it rests
+-- The shard removes the leg if it still rests at the location
 ruleset l : lane_t do
   rule "shard answers a cancel"
-    cxl[l].valid
+    cxl_count[l] > 0
   ==>
-  var g : group_t;
+  var c : cancel_t;
   begin
     idle := false;
-    g := cxl[l].group;
-    assert !done[l].valid "cancel-done queue overflow";
-    done[l].valid := true;
-    done[l].group := g;
-    done[l].removed := leg_state[g][l] = L_RESTING;
-    if leg_state[g][l] = L_RESTING then
-      assert group_released[g] "cancel removed a leg of an unreleased group";
-      leg_state[g][l] := L_DONE;
+    c := cxl_queue[l][0];
+    for i := 0 to WINDOW - 1 do
+      if i < WINDOW - 1 then
+        cxl_queue[l][i] := cxl_queue[l][i + 1];
+      endif;
+    endfor;
+    undefine cxl_queue[l][WINDOW - 1];
+    cxl_count[l] := cxl_count[l] - 1;
+    if place[c.group][c.leg][l][c.index] = P_RESTING then
+      place[c.group][c.leg][l][c.index] := P_NONE;
     endif;
-    undefine cxl[l];
-    cxl[l].valid := false;
+    assert done_count[l] < WINDOW "cancel-done queue overflow";
+    done_queue[l][done_count[l]].group := c.group;
+    done_queue[l][done_count[l]].ahead := undecided(l);
+    done_queue[l][done_count[l]].fresh := true;
+    done_count[l] := done_count[l] + 1;
   end;
 endruleset;
 
@@ -699,16 +969,17 @@ endruleset;
 function drained() : boolean;
 begin
   return !stage_a.valid & !stage_b.valid & ord_held = 0 & cancel_held = 0 &
-         closed_held = 0 & ctl_count = 0 & !ca_valid & !s1.valid &
-         !s2.valid & !visit_valid &
+         closed_held = 0 & ctl_count = 0 & !ca_valid & replay_count = 0 &
+         !s1.valid & !s2.valid & !visit_valid &
          (forall l : lane_t do
-            fire_count[l] = 0 & !cxl[l].valid & !done[l].valid
+            fire_count[l] = 0 & cxl_count[l] = 0 & done_count[l] = 0
           endforall) &
          (forall g : group_t do
             !owed[g] & !word[g].closing &
-            forall leg : leg_t do
-              !(released[g] & leg_state[g][leg] = L_RESTING)
-            endforall
+            forall leg : leg_t do forall l : lane_t do forall i : index_t do
+              !(released[g] & place[g][leg][l][i] = P_RESTING) &
+              place[g][leg][l][i] != P_DISARMING
+            endforall endforall endforall
           endforall);
 end;
 
@@ -722,30 +993,36 @@ end;
 -- ===========================================================================
 -- Properties
 -- ===========================================================================
-invariant "released flags follow the decisions"
+invariant "link state equals the reference"
   forall g : group_t do
-    group_released[g] = released[g]
+    released[g] = ref_released[g] & owed[g] = ref_owed[g] & word[g] = ref_word[g]
   endforall;
 
-invariant "a recorded leg of a released group has its cancel owed"
-  forall g : group_t do forall leg : leg_t do
-    (released[g] & !word[g].closing & word[g].legs[leg].recorded &
-     !word[g].legs[leg].sent & !bank_busy(g)) -> owed[g]
-  endforall endforall;
-
-invariant "a resting leg of a released group has a cancel coming"
-  forall g : group_t do forall leg : leg_t do
-    (released[g] & leg_state[g][leg] = L_RESTING) ->
-    (arm_in_flight(g, leg) | (cxl[leg].valid & cxl[leg].group = g) |
-     (word[g].legs[leg].recorded & !word[g].legs[leg].sent))
-  endforall endforall;
-
-invariant "pending cancels match the word"
+invariant "released flag follows the lifetime's decisions"
   forall g : group_t do
-    !bank_busy(g) ->
-    word[g].pending = (cxl[0].valid & cxl[0].group = g ? 1 : 0) +
-                      (cxl[1].valid & cxl[1].group = g ? 1 : 0) +
-                      (done[0].valid & done[0].group = g ? 1 : 0) +
-                      (done[1].valid & done[1].group = g ? 1 : 0)
+    life_released[g] = ref_released[g]
   endforall;
 
+invariant "a wanted record has its owed bit"
+  forall g : group_t do
+    want_any(ref_word[g], ref_released[g]) -> ref_owed[g]
+  endforall;
+
+invariant "pending counts the cancels of the group"
+  forall g : group_t do
+    ref_word[g].pending = cancels_of(g)
+  endforall;
+
+invariant "a resting leg of a released or closing group has a cancel coming"
+  forall g : group_t do forall leg : leg_t do forall l : lane_t do forall i : index_t do
+    ((ref_released[g] | ref_word[g].closing) & place[g][leg][l][i] = P_RESTING) ->
+    (arm_in_flight(g) | (s2.valid & s2.op = OP_ARM & s2.group = g) |
+     (exists c : 0 .. WINDOW - 1 do
+        c < cxl_count[l] & cxl_queue[l][c].group = g &
+        cxl_queue[l][c].leg = leg & cxl_queue[l][c].index = i
+      endexists) |
+     (ref_word[g].rec[leg].valid & ref_word[g].rec[leg].shard = l &
+      ref_word[g].rec[leg].index = i) |
+     (ref_word[g].rec[SPARE].valid & ref_word[g].rec[SPARE].leg = leg &
+      ref_word[g].rec[SPARE].shard = l & ref_word[g].rec[SPARE].index = i))
+  endforall endforall endforall endforall;
