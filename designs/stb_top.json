@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=oco +seed=2",
+      "+test=oco+close +seed=2",
       "+test=full +seed=3",
       "+test=cancel +seed=4",
       "+test=sides +seed=5",

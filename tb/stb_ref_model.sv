@@ -12,6 +12,11 @@ package stb_ref_model_pkg;
     localparam int          GROUPS         = 1024;
     localparam bit [37:0]   SEQ_LIMIT      = 38'h3F_FFFF_FFFF;
 
+    // Child orders that the link may have decided but not yet shown on ord
+    // when its GROUP_CLOSED leaves: the decision stage and the output register,
+    // with one more for margin.
+    localparam int          CLOSE_ORDER_WINDOW = 3;
+
     localparam bit [3:0]    OP_PLACE       = 4'd1;
     localparam bit [3:0]    OP_CANCEL      = 4'd2;
     localparam bit [3:0]    OP_CLOSE       = 4'd3;
@@ -31,7 +36,8 @@ package stb_ref_model_pkg;
     typedef enum int {GROUP_FREE, GROUP_ARMED, GROUP_RELEASED} group_state_e;
 
     // Placing: sent, no answer yet. Resting: in its row. Doomed: the group
-    // released, so it ends with OCO_CANCELLED whatever the market does.
+    // released or its lifetime closed, so it ends with OCO_CANCELLED whatever
+    // the market does.
     // Fired: crossed, its child order (or suppression) is owed. Done: ended.
     typedef enum int {T_PLACING, T_RESTING, T_DOOMED, T_FIRED, T_DONE} trigger_state_e;
 
@@ -111,6 +117,12 @@ package stb_ref_model_pkg;
         trigger_state_e  state;
         group_epoch      epoch;
 
+        // lifecycle without client rules
+        bit              may_spare;
+        bit              client_cancelled;
+        bit              gone;
+        longint          gone_cycle;
+
         function bit [1:0] shard();
             return instr[7:6];
         endfunction
@@ -135,12 +147,19 @@ package stb_ref_model_pkg;
         endfunction
     endclass
 
-    // One life of a group, from free to the CLOSE that frees it again.
+    // One lifetime of a group, from reset or GROUP_CLOSED to the next
+    // GROUP_CLOSED. Placements join the lifetime that is open when they are
+    // sent, because the top holds a CLOSE behind earlier placements and an
+    // OCO placement behind the CLOSE of its group.
     class group_epoch;
         int              group;
+        int              serial;
         group_state_e    state;
         trigger          winner;
         bit              closing;
+        bit              finished;
+        int              children;
+        longint          closed_orders;
         trigger          legs[$];
     endclass
 
@@ -151,6 +170,7 @@ package stb_ref_model_pkg;
         longint          cycle;
         trigger          target;
         group_epoch      epoch;
+        bit              overlap;
     endclass
 
     class fire_entry;
@@ -189,8 +209,9 @@ package stb_ref_model_pkg;
         int unsigned     count_oco[4];
         int unsigned     count_rejects[4];
 
-        // OCO acceptance rule, counted on observed outputs alone
-        int              group_children[GROUPS];
+        // OCO acceptance rule, counted per lifetime on observed outputs alone
+        group_epoch      lifetimes[$];
+        int              lifetime_serial;
         int              total_children;
 
         function new(int row_slots);
@@ -224,18 +245,23 @@ package stb_ref_model_pkg;
                 count_oco[s]     = 0;
                 count_rejects[s] = 0;
             end
-            for (int g = 0; g < GROUPS; g++) begin
-                groups[g]         = new();
-                groups[g].group   = g;
-                groups[g].state   = GROUP_FREE;
-                group_children[g] = 0;
-            end
+            lifetimes.delete();
+            for (int g = 0; g < GROUPS; g++)
+                groups[g] = new_lifetime(g);
             by_handle.delete();
             every_handle.delete();
             open_closes.delete();
             open_bad.delete();
             seq_counter = '0;
             saturated   = 0;
+        endfunction
+
+        function group_epoch new_lifetime(int group);
+            group_epoch e = new();
+            e.group  = group;
+            e.serial = lifetime_serial++;
+            e.state  = GROUP_FREE;
+            return e;
         endfunction
 
         // A load does not end saturation; only a core reset does.
@@ -314,15 +340,44 @@ package stb_ref_model_pkg;
         // Command transfer
         // --------------------------------------------------------------------
 
+        // An OCO placement joins the open lifetime of its group. A second live
+        // leg of one number in a lifetime is cancelled, and which of two
+        // overlapping legs is the second depends on the order of their ARMs
+        // at the link. A leg cancelled by the client on another shard can
+        // still be recorded when the new ARM arrives, because its DISARM
+        // travels on another control lane.
+        function void bind_leg(command c);
+            group_epoch e   = groups[cmd_group(c.data)];
+            bit         leg = cmd_leg(c.data);
+            c.epoch = e;
+            foreach (e.legs[k]) begin
+                trigger u = e.legs[k];
+                if (u.leg != leg)
+                    continue;
+                if (u.state != T_DONE) begin
+                    u.may_spare = 1;
+                    c.overlap   = 1;
+                end else if (u.client_cancelled && u.shard() != cmd_instr(c.data) >> 6) begin
+                    c.overlap = 1;
+                end
+            end
+            for (int i = 0; i < 256; i++)
+                foreach (open_cmds[i][k])
+                    if (open_cmds[i][k].epoch == e && cmd_opcode(open_cmds[i][k].data) == OP_PLACE &&
+                        cmd_leg(open_cmds[i][k].data) == leg) begin
+                        open_cmds[i][k].overlap = 1;
+                        c.overlap = 1;
+                    end
+        endfunction
+
         function void cmd_sent(bit [127:0] data);
             command c = new();
             c.data  = data;
             c.cycle = cycle;
             case (cmd_opcode(data))
                 OP_PLACE: begin
-                    if (cmd_oco(data) && groups[cmd_group(data)].closing)
-                        fail($sformatf("testbench: placement names group %0d between its CLOSE and GROUP_CLOSED",
-                                       cmd_group(data)));
+                    if (cmd_oco(data))
+                        bind_leg(c);
                     if (saturated || seq_counter >= SEQ_LIMIT) begin
                         saturated   = 1;
                         c.saturated = 1;
@@ -345,10 +400,7 @@ package stb_ref_model_pkg;
                 OP_CLOSE: begin
                     c.epoch = groups[cmd_group(data)];
                     c.epoch.closing = 1;
-                    foreach (c.epoch.legs[k])
-                        if (c.epoch.legs[k].state != T_DONE)
-                            fail($sformatf("testbench: CLOSE of group %0d before the final outcome of leg %s",
-                                           cmd_group(data), c.epoch.legs[k].text()));
+                    groups[cmd_group(data)] = new_lifetime(cmd_group(data));
                     open_closes.push_back(c);
                 end
                 default: begin
@@ -469,7 +521,14 @@ package stb_ref_model_pkg;
                 fail($sformatf("child order not owed by any fired trigger of shard %0d: %s (%s)",
                                shard, ord_text(data),
                                t == null ? "no such trigger" :
-                               $sformatf("%s, state %s", t.text(), t.state.name())));
+                               $sformatf("%s, state %s%s", t.text(), t.state.name(),
+                                         t.gone ? ", gone at its lifetime's GROUP_CLOSED (P2)" : "")));
+                if (t != null && t.oco && t.epoch != null) begin
+                    t.epoch.children++;
+                    if (t.epoch.children > 1)
+                        fail($sformatf("P1: OCO group %0d released %0d child orders in one lifetime (leg %s)",
+                                       t.group, t.epoch.children, t.text()));
+                end
                 return;
             end
 
@@ -481,7 +540,7 @@ package stb_ref_model_pkg;
                                    ord_text(data), s.text(), shard));
                     s.state = T_DONE;
                     by_handle.delete(s.handle);
-                end else if (s.epoch.winner == null) begin
+                end else if (s.epoch.winner == null && !s.epoch.closing && !s.may_spare) begin
                     fail($sformatf("OCO leg %s passed without a child order while its group was not released",
                                    s.text()));
                 end else begin
@@ -497,10 +556,13 @@ package stb_ref_model_pkg;
                                ord_text(data), ord_text(t.child_order())));
 
             if (t.oco) begin
-                group_children[t.group]++;
-                if (group_children[t.group] > 1)
-                    fail($sformatf("OCO group %0d released %0d child orders between two CLOSEs (leg %s)",
-                                   t.group, group_children[t.group], t.text()));
+                t.epoch.children++;
+                if (t.epoch.children > 1)
+                    fail($sformatf("P1: OCO group %0d released %0d child orders in one lifetime (leg %s)",
+                                   t.group, t.epoch.children, t.text()));
+                if (t.epoch.finished && total_children - t.epoch.closed_orders > CLOSE_ORDER_WINDOW)
+                    fail($sformatf("P2: child order of leg %s came %0d child orders after its lifetime's GROUP_CLOSED",
+                                   t.text(), total_children - t.epoch.closed_orders));
                 if (t.skipped)
                     fail($sformatf("OCO leg %s released after its group was already released", t.text()));
                 if (t.epoch.winner != null && t.epoch.winner != t)
@@ -632,13 +694,20 @@ package stb_ref_model_pkg;
             end
 
             if (t.oco) begin
-                group_epoch e = groups[t.group];
-                t.epoch = e;
+                group_epoch e = c.epoch;
+                t.epoch     = e;
+                t.may_spare = c.overlap;
                 e.legs.push_back(t);
                 if (e.state == GROUP_FREE)
                     e.state = GROUP_ARMED;
                 else if (e.state == GROUP_RELEASED)
                     t.state = T_DOOMED;
+                // accepted after its lifetime's GROUP_CLOSED: the link has cancelled it already
+                if (e.finished) begin
+                    t.state      = T_DOOMED;
+                    t.gone       = 1;
+                    t.gone_cycle = cycle;
+                end
             end
         endfunction
 
@@ -667,8 +736,14 @@ package stb_ref_model_pkg;
 
             t.cancel_pending = 0;
 
+            if (t.gone && c.cycle > t.gone_cycle && code != RSP_NOT_FOUND)
+                fail($sformatf("P2: leg %s still rested for a cancel sent after its lifetime's GROUP_CLOSED: %s",
+                               t.text(), rsp_text(r)));
+
             // A leg that the link is cancelling at the same time may go either way.
             if (t.state == T_DOOMED && code == RSP_NOT_FOUND)
+                return;
+            if (t.oco && (t.epoch.closing || t.may_spare) && code == RSP_NOT_FOUND)
                 return;
 
             if (code != RSP_CANCELLED) begin
@@ -680,6 +755,7 @@ package stb_ref_model_pkg;
             rows[instr][side].delete(at);
             index_owner[t.shard()][t.index] = null;
             t.state = T_DONE;
+            t.client_cancelled = 1;
             by_handle.delete(t.handle);
         endfunction
 
@@ -702,8 +778,9 @@ package stb_ref_model_pkg;
                 fail($sformatf("OCO_CANCELLED fields: seen %s, leg %s", rsp_text(r), t.text()));
             e = t.epoch;
 
-            // a leg suppressed or cancelled before its winner's child order was seen
-            if (e.winner == null && t.state != T_DOOMED) begin
+            // A closing lifetime cancels every leg, and a second live leg of
+            // one number is cancelled, with no release in either case.
+            if (e.winner == null && t.state != T_DOOMED && !e.closing && !t.may_spare) begin
                 trigger other = null;
                 foreach (e.legs[k])
                     if (e.legs[k] != t && e.legs[k].state == T_FIRED && !e.legs[k].skipped)
@@ -756,16 +833,40 @@ package stb_ref_model_pkg;
                                rsp_text(r), cmd_group(open_closes[at].data)));
             e = open_closes[at].epoch;
             open_closes.delete(at);
+            close_lifetime(e);
+            check_lifetimes("GROUP_CLOSED");
+        endfunction
 
-            foreach (e.legs[k])
-                if (e.legs[k].state != T_DONE)
-                    fail($sformatf("GROUP_CLOSED for group %0d while leg %s is %s",
-                                   e.group, e.legs[k].text(), e.legs[k].state.name()));
+        // P2 at GROUP_CLOSED. Every leg of the lifetime has been removed or
+        // has had its fire decided, though its response or child order can
+        // still be on the way out. A leg the model still sees resting is
+        // therefore gone: it must end with OCO_CANCELLED, never fire, and
+        // never be found by a later cancel. A fired leg may still show its
+        // child order, but only among the first few child orders after.
+        function void close_lifetime(group_epoch e);
+            e.finished      = 1;
+            e.closed_orders = total_children;
+            foreach (e.legs[k]) begin
+                trigger t = e.legs[k];
+                if (t.state == T_RESTING || t.state == T_DOOMED) begin
+                    t.state      = T_DOOMED;
+                    t.gone       = 1;
+                    t.gone_cycle = cycle;
+                end
+            end
+            lifetimes.push_back(e);
+        endfunction
 
-            groups[e.group]       = new();
-            groups[e.group].group = e.group;
-            groups[e.group].state = GROUP_FREE;
-            group_children[e.group] = 0;
+        // P1 on every lifetime that has released a child order
+        function void check_lifetimes(string when);
+            foreach (lifetimes[k])
+                if (lifetimes[k].children > 1)
+                    fail($sformatf("P1 at %s: group %0d released %0d child orders in one lifetime",
+                                   when, lifetimes[k].group, lifetimes[k].children));
+            for (int g = 0; g < GROUPS; g++)
+                if (groups[g].children > 1)
+                    fail($sformatf("P1 at %s: open lifetime of group %0d released %0d child orders",
+                                   when, g, groups[g].children));
         endfunction
 
         function void rsp_seen(bit [63:0] r);
@@ -864,7 +965,9 @@ package stb_ref_model_pkg;
                     fail($sformatf("no child order for fired trigger %s", fire_q[s][k].trig.text()));
             foreach (by_handle[h])
                 if (by_handle[h].state == T_DOOMED || by_handle[h].state == T_FIRED)
-                    fail($sformatf("no OCO_CANCELLED for leg %s", by_handle[h].text()));
+                    fail($sformatf("no OCO_CANCELLED for leg %s%s", by_handle[h].text(),
+                                   by_handle[h].gone ? ", still resting after its lifetime's GROUP_CLOSED (P2)" : ""));
+            check_lifetimes("end of run");
         endfunction
 
     endclass

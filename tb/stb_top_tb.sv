@@ -2057,6 +2057,9 @@ module stb_top_tb;
             fail($sformatf("rate: 257 updates took %0d cycles, more than one write-back cycle over",
                            last_update - first_update + 1));
         wait_quiet();
+
+        // link responses at the sustained rate
+        link_response_rate();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2513,6 +2516,9 @@ module stb_top_tb;
             model.load_sequence({6'd0, value});
         end
         quick_check(0);
+
+        // refused access after a cut write, clk slowed
+        refused_after_cut_write();
     endtask
 
     // rst_n at every clk offset of one register access through the bridge (DR-07)
@@ -2567,6 +2573,568 @@ module stb_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Link response rate and refused accesses
+    // ------------------------------------------------------------------------
+
+    localparam int  LINK_RSP_BURST  = 64;
+    localparam int  LINK_RSP_SPAN   = (LINK_RSP_BURST * 5 + 2) / 3;    // three responses in five cycles
+    localparam real SLOW_CLK_NS     = 40.0;                             // longest clk period of the bridge rules
+
+    // Own edge count, so that every cycle below comes from one block
+    longint         link_edge = 0;
+    longint         link_rsp_edge[int];         // GROUP_CLOSED, by handle
+
+    always @(posedge clk) begin : link_monitor
+        link_edge++;
+        if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && rsp_code(rsp_data) == RSP_CLOSED)
+            link_rsp_edge[rsp_handle(rsp_data)] = link_edge;
+    end
+
+    // CLOSEs of free groups back to back, every response taken at once
+    task automatic link_response_rate();
+        int handles[$];
+        longint first, last, span;
+        wait_quiet();
+        rsp_mode = 0;
+        for (int k = 0; k < LINK_RSP_BURST; k++) begin
+            handles.push_back(next_handle + 1);
+            close_group(600 + k, instr_at(1, 63), instr_at(3, 63));
+        end
+        foreach (handles[k])
+            expect_final(handles[k], RSP_CLOSED);
+        first = 64'h7FFF_FFFF_FFFF_FFFF;
+        last  = 0;
+        foreach (handles[k]) begin
+            if (link_rsp_edge[handles[k]] < first) first = link_rsp_edge[handles[k]];
+            if (link_rsp_edge[handles[k]] > last)  last  = link_rsp_edge[handles[k]];
+        end
+        span = last - first + 1;
+        $display("rate: %0d GROUP_CLOSED in %0d cycles", LINK_RSP_BURST, span);
+        if (span > LINK_RSP_SPAN)
+            fail($sformatf("rate: %0d GROUP_CLOSED took %0d cycles, over the bound of three link responses in five cycles (%0d)",
+                           LINK_RSP_BURST, span, LINK_RSP_SPAN));
+        wait_quiet();
+    endtask
+
+    // A refused write to CTRL right after hresetn cut a SEQ_LO write. clk is
+    // slowed so that the cut write can still be on its way to the core.
+    task automatic refused_after_cut_write();
+        bit [31:0] value, unused;
+        int result;
+        int taken = 0;
+        real saved_half = clk_half_ns;
+        bit [31:0] old_value = 32'h3333_0001;
+        bit [31:0] new_value = 32'h4444_8888;
+        @(posedge clk);
+        clk_half_ns = SLOW_CLK_NS / 2.0;
+        for (int offset = 0; offset < 20; offset++) begin
+            load_sequence({6'd0, old_value});
+            wait_cycles(4);
+            fork
+                ahb_transfer(1, {24'd0, REG_SEQ_LO}, new_value, 3'd2, unused, result);
+                begin
+                    @(posedge hclk);
+                    repeat (offset) @(posedge hclk);
+                    #(hclk_half_ns * 2.0 / 3.0);
+                    hresetn = 0;
+                    ahb_idle();
+                    repeat (RESET_CYCLES) @(posedge hclk);
+                    #(hclk_half_ns * 2.0 / 3.0);
+                    hresetn = 1;
+                end
+            join
+            repeat (BUS_START_EDGES - 1) @(posedge hclk);
+            ahb_transfer(1, {24'd0, REG_CTRL}, 32'h0, 3'd1, unused, result, 1);
+            if (result != AHB_ERROR)
+                fail($sformatf("refused: offset %0d: halfword CTRL write gave %0d, expected ERROR", offset, result));
+            wait_cycles(4);
+            reg_read(REG_CTRL, value, result);
+            if (result != AHB_OKAY || value != 32'h1)
+                fail($sformatf("refused: offset %0d: CTRL is %0d/0x%h, but an access refused with ERROR has no effect (clk at %0.0f ns)",
+                               offset, result, value, SLOW_CLK_NS));
+            reg_read(REG_SEQ_LO, value, result);
+            if (result != AHB_OKAY || (value != old_value && value != new_value))
+                fail($sformatf("refused: offset %0d: SEQ_LO is %0d/0x%h, expected the cut write all or nothing, 0x%h or 0x%h",
+                               offset, result, value, new_value, old_value));
+            if (value == new_value)
+                taken++;
+            model.load_sequence({6'd0, value});
+        end
+        $display("refused: %0d of 20 cut writes took effect, clk at %0.0f ns", taken, SLOW_CLK_NS);
+        if (taken == 0)
+            fail("testbench: refused: no cut write reached the core, so the refused writes were not tested");
+        @(posedge clk);
+        clk_half_ns = saved_half;
+        wait_cycles(4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // close: OCO lifecycle with a free client
+    // ------------------------------------------------------------------------
+
+    localparam int  CLOSE_WAIT      = 1500;
+    localparam int  LEG_STOP        = 1005;
+
+    bit             close_used[256];
+    int             close_case = 0;
+
+    // An instrument with empty rows that no earlier case of this run used
+    function automatic int fresh_instr(int shard);
+        for (int r = 0; r < 64; r++) begin
+            int instr = instr_at(shard, r);
+            if (!close_used[instr] && !reserved_instr[instr] && model.rows[instr][0].size() == 0 &&
+                model.rows[instr][1].size() == 0 && md_pending[instr] == 0 && cmd_open[instr] == 0) begin
+                close_used[instr] = 1;
+                return instr;
+            end
+        end
+        fail($sformatf("close: no free instrument left in shard %0d", shard));
+        return instr_at(shard, 63);
+    endfunction
+
+    // Buy legs at LEG_STOP, crossed by an ask alone, so that no sell stop
+    // left in the row by an earlier run fires with them.
+    function automatic bit [127:0] crossing(int instr);
+        return make_tob(instr, 0, 0, 1, LEG_STOP + 5);
+    endfunction
+
+    task automatic buy_leg(output int handle, input int instr, input int group, input int leg);
+        leg_ok(handle, instr, 0, LEG_STOP, group, leg);
+    endtask
+
+    function automatic int send_close(int group);
+        int handle = new_handle();
+        push_cmd(make_close(group, handle));
+        return handle;
+    endfunction
+
+    // The update leaves the driver queue, and its transfer has been seen.
+    task automatic md_now(bit [127:0] data);
+        int instr = data[7:0];
+        push_md(data);
+        while (md_pending[instr] != 0)
+            @(posedge clk);
+    endtask
+
+    function automatic int outcomes(int handle);
+        return released(handle) + suppressed(handle) +
+               (final_rsp.exists(handle) && rsp_code(final_rsp[handle]) == RSP_CANCELLED);
+    endfunction
+
+    // Every leg ended exactly once, at most one child order, and the CLOSE answered
+    function automatic void expect_lifetime(int legs[$], int close_handle, string what, int children_max = 1);
+        int children = 0;
+        foreach (legs[k]) begin
+            children += released(legs[k]);
+            if (outcomes(legs[k]) != 1)
+                fail($sformatf("close: %s: leg %0d has %0d outcomes (child order %0d, OCO_CANCELLED %0d)",
+                               what, legs[k], outcomes(legs[k]), released(legs[k]), suppressed(legs[k])));
+        end
+        if (children > children_max)
+            fail($sformatf("close: %s: %0d child orders", what, children));
+        if (close_handle >= 0 && (!final_rsp.exists(close_handle) || rsp_code(final_rsp[close_handle]) != RSP_CLOSED))
+            fail($sformatf("close: %s: no GROUP_CLOSED", what));
+    endfunction
+
+    // A leg of a closed lifetime crossed again gives nothing.
+    task automatic cross_after(int handle, int instr, string what);
+        int seen = released(handle);
+        send_update(crossing(instr));
+        wait_quiet(CLOSE_WAIT);
+        if (released(handle) != seen)
+            fail($sformatf("close: %s: leg %0d fired after its lifetime's GROUP_CLOSED", what, handle));
+    endtask
+
+    function automatic bit case_on(int number);
+        return close_case == 0 || close_case == number;
+    endfunction
+
+    // ------------------------------------------------------------------------
+
+    task automatic close_both_rest();
+        int a, b, h;
+        int ia = fresh_instr(0);
+        int ib = fresh_instr(1);
+        buy_leg(a, ia, 700, 0);
+        buy_leg(b, ib, 700, 1);
+        h = send_close(700);
+        expect_final(h, RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        if (!suppressed(a) || !suppressed(b))
+            fail("close: CLOSE with both legs resting: each leg must get OCO_CANCELLED");
+        expect_lifetime('{a, b}, h, "CLOSE with both legs resting", 0);
+        cross_after(a, ia, "CLOSE with both legs resting");
+        cross_after(b, ib, "CLOSE with both legs resting");
+    endtask
+
+    // A crosses alone and the CLOSE reaches the link around its release,
+    // while the cancel of B is still owed.
+    task automatic close_after_release();
+        int ia = fresh_instr(2);
+        int ib = fresh_instr(3);
+        int cancelled = 0;
+        for (int delay = 4; delay <= 18; delay++) begin
+            int a, b, h;
+            string what = $sformatf("CLOSE %0d cycles after A crossed", delay);
+            buy_leg(a, ia, 701, 0);
+            buy_leg(b, ib, 701, 1);
+            md_now(crossing(ia));
+            wait_cycles(delay);
+            h = send_close(701);
+            expect_final(h, RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            if (!suppressed(b) || released(b))
+                fail($sformatf("close: %s: B must get OCO_CANCELLED", what));
+            cancelled += suppressed(a);
+            expect_lifetime('{a, b}, h, what);
+            cross_after(b, ib, what);
+        end
+        $display("close: CLOSE after A crossed: A cancelled by the CLOSE in %0d of 15", cancelled);
+    endtask
+
+    // CLOSE right behind a placement that it must wait for
+    task automatic close_after_place();
+        int a, b, h, c, d;
+        int ia = fresh_instr(0);
+        int ib = fresh_instr(1);
+        int ic = fresh_instr(0);
+        buy_leg(a, ia, 702, 0);
+        wait_settled(ib);
+        b = place(ib, 0, 0, LEG_STOP, 1, 702, 1);
+        h = send_close(702);
+        expect_final(b, RSP_ACCEPTED);
+        expect_final(h, RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        if (!suppressed(a) || !suppressed(b))
+            fail("close: CLOSE in the cycle after a PLACE of B: both legs must get OCO_CANCELLED");
+        expect_lifetime('{a, b}, h, "CLOSE in the cycle after a PLACE", 0);
+        cross_after(b, ib, "CLOSE in the cycle after a PLACE");
+
+        // both placements and the CLOSE back to back, legs in one shard
+        wait_settled(ia);
+        wait_settled(ic);
+        c = place(ia, 0, 0, LEG_STOP, 1, 702, 0);
+        d = place(ic, 0, 0, LEG_STOP, 1, 702, 1);
+        h = send_close(702);
+        expect_final(h, RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        if (!suppressed(c) || !suppressed(d))
+            fail("close: CLOSE right behind two placements: both legs must get OCO_CANCELLED");
+        expect_lifetime('{c, d}, h, "CLOSE right behind two placements", 0);
+        cross_after(c, ia, "CLOSE right behind two placements");
+    endtask
+
+    // CLOSE swept over a window around the fire of one leg, for each leg
+    task automatic close_racing_fire();
+        int ia = fresh_instr(1);
+        int ib = fresh_instr(2);
+        for (int racer = 0; racer < 2; racer++) begin
+            int fired = 0;
+            int runs = 0;
+            for (int offset = -6; offset <= 20; offset += 2) begin
+                int a, b, h;
+                int cross_instr, other, leg_handle;
+                string what = $sformatf("CLOSE at %0d cycles from the crossing of leg %0d", offset, racer);
+                buy_leg(a, ia, 703, 0);
+                buy_leg(b, ib, 703, 1);
+                cross_instr = racer == 0 ? ia : ib;
+                leg_handle  = racer == 0 ? a : b;
+                other       = racer == 0 ? b : a;
+                if (offset < 0) begin
+                    h = send_close(703);
+                    wait_cycles(-offset);
+                    push_md(crossing(cross_instr));
+                end else begin
+                    md_now(crossing(cross_instr));
+                    wait_cycles(offset);
+                    h = send_close(703);
+                end
+                expect_final(h, RSP_CLOSED);
+                wait_quiet(CLOSE_WAIT);
+                if (released(other) || !suppressed(other))
+                    fail($sformatf("close: %s: the other leg must get OCO_CANCELLED", what));
+                fired += released(leg_handle);
+                runs++;
+                expect_lifetime('{a, b}, h, what);
+                cross_after(other, racer == 0 ? ib : ia, what);
+            end
+            $display("close: race with leg %0d: child order in %0d of %0d, cancelled by the CLOSE in the rest",
+                     racer, fired, runs);
+        end
+    endtask
+
+    // New lifetime placed in the cycle after GROUP_CLOSED is seen
+    task automatic place_after_closed();
+        int a, b, c, d, h;
+        int ia = fresh_instr(3);
+        int ib = fresh_instr(0);
+        int ic = fresh_instr(1);
+        int id = fresh_instr(2);
+        buy_leg(a, ia, 704, 0);
+        buy_leg(b, ib, 704, 1);
+        wait_settled(ic);
+        wait_settled(id);
+        h = send_close(704);
+        while (!final_rsp.exists(h) && core_state == CORE_LIVE && cycle < max_cycles)
+            @(posedge clk);
+        c = place(ic, 0, 0, LEG_STOP, 1, 704, 0);
+        d = place(id, 0, 0, LEG_STOP, 1, 704, 1);
+        expect_final(c, RSP_ACCEPTED);
+        expect_final(d, RSP_ACCEPTED);
+        wait_quiet(CLOSE_WAIT);
+        expect_lifetime('{a, b}, h, "lifetime before GROUP_CLOSED", 0);
+        if (suppressed(c) || suppressed(d))
+            fail("close: legs placed right after GROUP_CLOSED were cancelled");
+        send_update(crossing(ic));
+        wait_quiet(CLOSE_WAIT);
+        if (!released(c) || !suppressed(d))
+            fail("close: lifetime placed right after GROUP_CLOSED: expected C to release and D to be cancelled");
+        close_expect(704, ic, id);
+    endtask
+
+    // PLACE of a leg between CLOSE and GROUP_CLOSED joins the next lifetime.
+    task automatic place_while_closing();
+        int a, b, c, d, h;
+        longint closed_at, accepted_at;
+        int ia = fresh_instr(0);
+        int ib = fresh_instr(2);
+        int ic = fresh_instr(3);
+        int id = fresh_instr(1);
+        for (int same = 0; same < 2; same++) begin
+            string what = same ? "PLACE on the closing leg's instrument" : "PLACE between CLOSE and GROUP_CLOSED";
+            int instr_c = same ? ia : ic;
+            buy_leg(a, ia, 705, 0);
+            buy_leg(b, ib, 705, 1);
+            wait_settled(instr_c);
+            h = send_close(705);
+            c = place(instr_c, 0, 0, LEG_STOP, 1, 705, 0);
+            closed_at = -1;
+            accepted_at = -1;
+            while (!(final_rsp.exists(h) && final_rsp.exists(c)) && core_state == CORE_LIVE && cycle < max_cycles) begin
+                @(posedge clk);
+                if (closed_at < 0 && final_rsp.exists(h))
+                    closed_at = cycle;
+                if (accepted_at < 0 && final_rsp.exists(c))
+                    accepted_at = cycle;
+            end
+            $display("close: %s: GROUP_CLOSED at cycle %0d, ACCEPTED of the new leg at %0d",
+                     what, closed_at, accepted_at);
+            if (rsp_code(final_rsp[c]) != RSP_ACCEPTED)
+                fail($sformatf("close: %s: new leg answered %s", what, rsp_text(final_rsp[c])));
+            wait_quiet(CLOSE_WAIT);
+            expect_lifetime('{a, b}, h, what, 0);
+            if (suppressed(c))
+                fail($sformatf("close: %s: the new leg was cancelled with the closing lifetime", what));
+            buy_leg(d, id, 705, 1);
+            send_update(crossing(id));
+            wait_quiet(CLOSE_WAIT);
+            if (!released(d) || !suppressed(c))
+                fail($sformatf("close: %s: the next lifetime must release D and cancel C", what));
+            close_expect(705, instr_c, id);
+        end
+    endtask
+
+    // A second live leg of one number is cancelled, the first keeps resting.
+    task automatic leg_twice();
+        int a, b, a2, a3, h;
+        int ia = fresh_instr(0);
+        int ib = fresh_instr(1);
+        int ic = fresh_instr(2);
+        buy_leg(a, ia, 706, 0);
+        buy_leg(b, ib, 706, 1);
+        buy_leg(a2, ic, 706, 0);
+        buy_leg(a3, ia, 706, 0);
+        wait_quiet(CLOSE_WAIT);
+
+        // The model owes nothing for a second live leg, since either leg may
+        // be the one cancelled, so the cancels are awaited here.
+        for (int waited = 0; waited < CLOSE_WAIT && !(suppressed(a2) && suppressed(a3)); waited++)
+            @(posedge clk);
+        if (!suppressed(a2) || !suppressed(a3))
+            fail("close: a leg placed twice: each second leg 0 must get OCO_CANCELLED");
+        if (suppressed(a) || suppressed(b))
+            fail("close: a leg placed twice: the first legs must keep resting");
+        send_update(crossing(ia));
+        wait_quiet(CLOSE_WAIT);
+        if (!released(a) || !suppressed(b))
+            fail("close: a leg placed twice: expected A to release and B to be cancelled");
+        h = send_close(706);
+        expect_final(h, RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        expect_lifetime('{a, b, a2, a3}, h, "a leg placed twice");
+    endtask
+
+    // A leg cancelled and replaced on an instrument of another shard. The
+    // DISARM and the new ARM take different lanes, so the new leg may rest
+    // or be cancelled as a second live leg.
+    task automatic leg_replaced_elsewhere();
+        int a, b, c, h;
+        int ia = fresh_instr(0);
+        int ib = fresh_instr(1);
+        int ic = fresh_instr(2);
+        for (int back_to_back = 0; back_to_back < 2; back_to_back++) begin
+            string what = back_to_back ? "leg replaced elsewhere, PLACE behind the CANCEL" :
+                                         "leg replaced elsewhere after CANCELLED";
+            buy_leg(a, ia, 707, 0);
+            buy_leg(b, ib, 707, 1);
+            wait_settled(ic);
+            void'(cancel(a, ia, 0));
+            if (!back_to_back)
+                expect_final(a, RSP_CANCELLED);
+            c = place(ic, 0, 0, LEG_STOP, 1, 707, 0);
+            expect_final(a, RSP_CANCELLED);
+            expect_final(c, RSP_ACCEPTED);
+            wait_quiet(CLOSE_WAIT);
+            $display("close: %s: the new leg %s", what, suppressed(c) ? "was cancelled" : "rests");
+            send_update(crossing(ib));
+            wait_quiet(CLOSE_WAIT);
+            if (!released(b) || !suppressed(c))
+                fail($sformatf("close: %s: expected B to release and the new leg to end with OCO_CANCELLED", what));
+            h = send_close(707);
+            expect_final(h, RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            expect_lifetime('{a, b, c}, h, what);
+        end
+    endtask
+
+    // CLOSE while a decided or waiting fire is held by ord_ready at 0
+    task automatic close_ord_held();
+        int ia = fresh_instr(3);
+        int ib = fresh_instr(2);
+        for (int both = 0; both < 2; both++) begin
+            int a, b, h;
+            bit closed_held;
+            string what = both ? "CLOSE with ord_ready at 0, both legs fired" :
+                                 "CLOSE with ord_ready at 0, A fired";
+            buy_leg(a, ia, 708, 0);
+            buy_leg(b, ib, 708, 1);
+            ord_mode = 1;
+            push_md(crossing(ia));
+            if (both)
+                push_md(crossing(ib));
+            wait_cycles(40);
+            h = send_close(708);
+            wait_cycles(200);
+            closed_held = final_rsp.exists(h);
+            $display("close: %s: GROUP_CLOSED %s while ord_ready was 0", what, closed_held ? "came" : "waited");
+            ord_mode = 0;
+            expect_final(h, RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            if (released(a) + released(b) != 1)
+                fail($sformatf("close: %s: expected exactly one child order, seen %0d",
+                               what, released(a) + released(b)));
+            if (!both && !released(a))
+                fail($sformatf("close: %s: the fire of A must give its child order", what));
+            expect_lifetime('{a, b}, h, what);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Free client: OCO placements, cancels and CLOSEs at any time
+    // ------------------------------------------------------------------------
+
+    localparam int  FREE_GROUP_FIRST = 800;
+    localparam int  FREE_GROUPS      = 12;
+
+    task automatic close_free_client(int cycles);
+        int         pool[$];
+        int         legs[$];
+        int         leg_instr[$];
+        int         leg_side[$];
+        int         closes[$];
+        int         open_closes;
+
+        for (int s = 0; s < 4; s++)
+            for (int k = 0; k < 8; k++)
+                pool.push_back(fresh_instr(s));
+        foreach (pool[k])
+            mid[pool[k]] = urange(3000, 5000);
+
+        ord_mode    = 2;
+        ord_percent = 70;
+        rsp_mode    = 2;
+        rsp_percent = 80;
+        for (int t = 0; t < cycles; t++) begin
+            int action;
+            int phase = int'(cycle / 200) % 2;
+            @(posedge clk);
+            if (core_state != CORE_LIVE)
+                continue;
+
+            // updates on one half of the pool, commands on the other
+            if (md_queue.size() < 2 && chance(35)) begin
+                int instr = pool[2 * urange(0, pool.size() / 2 - 1) + phase];
+                if (may_update(instr))
+                    push_md(market_update(instr));
+            end
+            if (cmd_queue.size() >= 2 || !chance(30))
+                continue;
+            action = urange(0, 99);
+            if (action < 50) begin
+                int instr = pool[2 * urange(0, pool.size() / 2 - 1) + 1 - phase];
+                int side  = urange(0, 1);
+                if (settled(instr) && room(instr, side)) begin
+                    legs.push_back(place(instr, side, urange(0, 1),
+                                         side == 0 ? mid[instr] + urange(1, 8) : mid[instr] - urange(1, 8),
+                                         1, FREE_GROUP_FIRST + urange(0, FREE_GROUPS - 1), urange(0, 1)));
+                    leg_instr.push_back(instr);
+                    leg_side.push_back(side);
+                end
+            end else if (action < 75) begin
+                if (legs.size() != 0) begin
+                    int at = urange(0, legs.size() - 1);
+                    if (settled(leg_instr[at]) && final_rsp.exists(legs[at]))
+                        if (rsp_code(final_rsp[legs[at]]) == RSP_ACCEPTED)
+                            void'(cancel(legs[at], leg_instr[at], leg_side[at]));
+                end
+            end else begin
+                open_closes = 0;
+                foreach (closes[k])
+                    if (!final_rsp.exists(closes[k]))
+                        open_closes++;
+                if (open_closes < 3)
+                    closes.push_back(send_close(FREE_GROUP_FIRST + urange(0, FREE_GROUPS - 1)));
+            end
+        end
+
+        // every group closed once more, and everything answered
+        for (int g = 0; g < FREE_GROUPS; g++)
+            closes.push_back(send_close(FREE_GROUP_FIRST + g));
+        ord_mode = 0;
+        rsp_mode = 0;
+        wait_quiet(6000);
+        foreach (closes[k])
+            if (!final_rsp.exists(closes[k]) || rsp_code(final_rsp[closes[k]]) != RSP_CLOSED)
+                fail($sformatf("close: free client: CLOSE %0d got no GROUP_CLOSED (P3)", closes[k]));
+        begin
+            int children = 0, cancelled = 0;
+            foreach (legs[k]) begin
+                children  += released(legs[k]);
+                cancelled += suppressed(legs[k]);
+            end
+            $display("close: free client: %0d legs, %0d child orders, %0d OCO_CANCELLED, %0d CLOSEs",
+                     legs.size(), children, cancelled, closes.size());
+        end
+    endtask
+
+    task automatic test_close();
+        void'($value$plusargs("close_case=%d", close_case));
+        init_prices();
+        ord_mode = 0;
+        rsp_mode = 0;
+        if (case_on(1)) close_both_rest();
+        if (case_on(2)) close_after_release();
+        if (case_on(3)) close_after_place();
+        if (case_on(4)) close_racing_fire();
+        if (case_on(5)) place_after_closed();
+        if (case_on(6)) place_while_closing();
+        if (case_on(7)) leg_twice();
+        if (case_on(8)) leg_replaced_elsewhere();
+        if (case_on(9)) close_ord_held();
+        if (case_on(10)) close_free_client(6000);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -2610,6 +3178,12 @@ module stb_top_tb;
             "reset_both":   test_reset_both();
             "regs":         test_registers();
             "latency":      test_latency();
+            "close":        test_close();
+            "oco+close":    begin
+                                test_oco();
+                                wait_quiet();
+                                test_close();
+                            end
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
