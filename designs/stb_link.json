@@ -22,6 +22,7 @@
   "bench": {
     "top": "stb_top_tb",
     "files": [
+      "rtl/lib/stb_reset_bypass.v",
       "rtl/lib/stb_ram_row.v",
       "rtl/lib/stb_ram_store.v",
       "rtl/shard/*.v",

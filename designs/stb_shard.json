@@ -23,6 +23,7 @@
   "bench": {
     "top": "stb_top_tb",
     "files": [
+      "rtl/lib/stb_reset_bypass.v",
       "rtl/lib/stb_ram_group.v",
       "rtl/link/*.v",
       "rtl/top/*.v",

@@ -65,3 +65,9 @@ load_ff = 4.0
 what   = "unread_input"
 names  = ["fire0_data[87]", "fire1_data[87]", "fire2_data[87]", "fire3_data[87]"]
 reason = "the leg number of a fire is not needed, because release and suppression are decided per group"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cxd0_data[10]", "cxd1_data[10]", "cxd2_data[10]", "cxd3_data[10]",
+          "cxd0_data[11]", "cxd1_data[11]", "cxd2_data[11]", "cxd3_data[11]"]
+reason = "a cancel-done only lowers its group's pending count, so its leg number and whether it removed the leg are not needed"

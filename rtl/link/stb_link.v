@@ -109,6 +109,7 @@ module stb_link (
     wire [134:0] a_data;
     wire         a_flag;
     wire         b_valid;
+    wire [1:0]   b_lane;
     wire         b_oco;
     wire [2:0]   ord_held;
     wire [2:0]   cancel_held;
@@ -147,6 +148,7 @@ module stb_link (
         .a_data        (a_data),
         .a_flag        (a_flag),
         .b_valid       (b_valid),
+        .b_lane        (b_lane),
         .b_oco         (b_oco),
         .release_valid (release_valid),
         .release_group (release_group),
@@ -174,8 +176,7 @@ module stb_link (
 
     wire        bank_valid;
     wire [9:0]  bank_group;
-    wire        owed_set;
-    wire        owed_clear;
+    wire        owed;
     wire        free;
     wire [9:0]  lookup_group;
     wire        lookup_flag;
@@ -189,8 +190,7 @@ module stb_link (
         .release_group   (release_group),
         .bank_valid      (bank_valid),
         .bank_group      (bank_group),
-        .bank_owed_set   (owed_set),
-        .bank_owed_clear (owed_clear),
+        .bank_owed       (owed),
         .bank_free       (free),
         .fire_group      (a_data[86:77]),
         .fire_flag       (a_flag),
@@ -298,6 +298,9 @@ module stb_link (
         .visit_take    (visit_take),
         .cxd_valid     ({cxd3_valid, cxd2_valid, cxd1_valid, cxd0_valid}),
         .cxd_data      ({cxd3_data, cxd2_data, cxd1_data, cxd0_data}),
+        .fire_arrived  (fire_valid),
+        .decided_valid (b_valid),
+        .decided_lane  (b_lane),
         .cxl_valid     (cxl_valid),
         .cxl_data      (cxl_data),
         .lookup_group  (lookup_group),
@@ -306,8 +309,7 @@ module stb_link (
         .release_group (release_group),
         .s2_valid      (bank_valid),
         .s2_group      (bank_group),
-        .owed_set      (owed_set),
-        .owed_clear    (owed_clear),
+        .owed          (owed),
         .free          (free),
         .free_handle   (free_handle),
         .closed_held   (closed_held),

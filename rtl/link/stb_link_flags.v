@@ -9,8 +9,7 @@ module stb_link_flags (
     input  wire [9:0]  release_group,
     input  wire        bank_valid,
     input  wire [9:0]  bank_group,
-    input  wire        bank_owed_set,
-    input  wire        bank_owed_clear,
+    input  wire        bank_owed,
     input  wire        bank_free,
     input  wire [9:0]  fire_group,
     output wire        fire_flag,
@@ -31,8 +30,7 @@ module stb_link_flags (
     wire [1023:0] bank_hot    = bank_valid ? ({{1023{1'b0}}, 1'b1} << bank_group) : {1024{1'b0}};
 
     wire [1023:0] flag_clear = bank_free ? bank_hot : {1024{1'b0}};
-    wire [1023:0] owed_set   = bank_owed_set ? bank_hot : {1024{1'b0}};
-    wire [1023:0] owed_clear = bank_owed_clear ? bank_hot : {1024{1'b0}};
+    wire [1023:0] owed_set   = bank_owed ? bank_hot : {1024{1'b0}};
 
     // ------------------------------------------------------------------------
     // Arrays
@@ -47,7 +45,7 @@ module stb_link_flags (
             owed     <= {1024{1'b0}};
         end else begin
             released <= (released | release_hot) & ~flag_clear;
-            owed     <= (owed & ~owed_clear) | owed_set | release_hot;
+            owed     <= (owed & ~bank_hot) | owed_set | release_hot;
         end
     end
 

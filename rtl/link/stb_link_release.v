@@ -11,6 +11,7 @@ module stb_link_release (
     input  wire [134:0] a_data,
     input  wire         a_flag,
     output reg          b_valid,
+    output reg  [1:0]   b_lane,
     output wire         b_oco,
     output wire         release_valid,
     output wire [9:0]   release_group,
@@ -21,7 +22,6 @@ module stb_link_release (
 );
 
     // The fire's leg number plays no part in the decision
-    reg [1:0]   b_lane;
     reg [86:0]  b_low;
     reg [46:0]  b_high;
     reg         b_flag;

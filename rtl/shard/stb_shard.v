@@ -140,6 +140,8 @@ module stb_shard #(
     wire                  batch_write;
     wire [2*SLOTS*9-1:0]  batch_indices;
     wire [2*SLOTS-1:0]    batch_mask;
+    wire [7:0]            fires_decided;
+    wire [7:0]            fires_sent;
 
     stb_shard_pipe #(
         .SLOTS (SLOTS)
@@ -176,6 +178,8 @@ module stb_shard #(
         .batch_write      (batch_write),
         .batch_indices    (batch_indices),
         .batch_mask       (batch_mask),
+        .fires_decided    (fires_decided),
+        .fires_sent       (fires_sent),
         .rsp_valid        (rsp_valid),
         .rsp_data         (rsp_data),
         .rsp_credit       (rsp_credit),
@@ -206,7 +210,8 @@ module stb_shard #(
         .count         (batch_count),
         .read          (fire_read),
         .read_index    (fire_read_index),
-        .read_last     (fire_read_last)
+        .read_last     (fire_read_last),
+        .decided       (fires_decided)
     );
 
     // ------------------------------------------------------------------------
@@ -265,7 +270,8 @@ module stb_shard #(
         .room        (sort_room),
         .fire_valid  (fire_valid),
         .fire_data   (fire_data),
-        .fire_credit (fire_credit)
+        .fire_credit (fire_credit),
+        .sent        (fires_sent)
     );
 
 endmodule

@@ -17,7 +17,8 @@ module stb_shard_batch #(
     output reg  [2:0]            count,
     output wire                  read,
     output reg  [8:0]            read_index,
-    output wire                  read_last
+    output wire                  read_last,
+    output reg  [7:0]            decided
 );
 
     // Four batches of 2 x SLOTS indices. An update issues only when a whole
@@ -106,6 +107,36 @@ module stb_shard_batch #(
                 done <= {(2*SLOTS-1){1'b0}};
             end else if (read) begin
                 done <= done | select[2*SLOTS-2:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fires decided
+    // ------------------------------------------------------------------------
+
+    // A batch is counted from its entry in the cycle after its compare, which
+    // keeps the count off the compare stage. The count wraps at 256.
+    reg                  written;
+    reg  [4:0]           written_count;
+    wire [1:0]           written_slot = tail - 2'd1;
+    wire [2*SLOTS-1:0]   written_mask = entries[WORD*written_slot + WORD-1 -: 2*SLOTS];
+
+    always @* begin
+        written_count = 5'd0;
+        for (slot = 0; slot < 2 * SLOTS; slot = slot + 1) begin
+            written_count = written_count + {4'd0, written_mask[slot]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            written <= 1'b0;
+            decided <= 8'd0;
+        end else begin
+            written <= write;
+            if (written) begin
+                decided <= decided + {3'd0, written_count};
             end
         end
     end

@@ -43,6 +43,8 @@ module stb_shard_pipe #(
     output wire                  batch_write,
     output wire [2*SLOTS*9-1:0]  batch_indices,
     output wire [2*SLOTS-1:0]    batch_mask,
+    input  wire [7:0]            fires_decided,
+    input  wire [7:0]            fires_sent,
 
     // Lanes
     output reg                   rsp_valid,
@@ -451,7 +453,7 @@ module stb_shard_pipe #(
     end
 
     // ------------------------------------------------------------------------
-    // Responses, control and cancel-done
+    // Responses, control and cancel answers
     // ------------------------------------------------------------------------
 
     reg  [2:0]   rsp_code;
@@ -459,6 +461,8 @@ module stb_shard_pipe #(
     reg  [9:0]   rsp_group;
     reg  [54:0]  rsp_fields;
     reg  [27:0]  ctl_fields;
+    reg          answer_valid;
+    reg  [11:0]  answer_data;
     wire [23:0]  rsp_handle = cmp_xcancel ? entry_handle : cmp_handle;
     wire [8:0]   rsp_index  = (accepted | removed) ? cmp_index : 9'd0;
 
@@ -485,14 +489,14 @@ module stb_shard_pipe #(
         if (!rst_n) begin
             rsp_valid     <= 1'b0;
             ctl_valid     <= 1'b0;
-            cxd_valid     <= 1'b0;
+            answer_valid  <= 1'b0;
             rsp_return    <= 1'b0;
             ctl_return    <= 1'b0;
             release_valid <= 1'b0;
         end else begin
             rsp_valid     <= cmp_place | cmp_cancel | (cmp_xcancel & removed);
             ctl_valid     <= arm | disarm;
-            cxd_valid     <= cmp_xcancel;
+            answer_valid  <= cmp_xcancel;
             rsp_return    <= cmp_xcancel & ~removed;
             ctl_return    <= (cmp_place & cmp_oco & ~accepted) | (cmp_cancel & ~disarm);
             release_valid <= (cmp_place & cmp_alloc & full) | removed;
@@ -502,12 +506,54 @@ module stb_shard_pipe #(
     always @(posedge clk) begin
         rsp_fields    <= {rsp_group, rsp_reason, cmp_side, cmp_row, rsp_index, rsp_handle, rsp_code};
         ctl_fields    <= {cmp_index, cmp_side, cmp_row, arm ? cmp_leg : entry_leg, arm ? cmp_group : entry_group, disarm};
-        cxd_data      <= {removed, cmp_leg, cmp_group};
+        answer_data   <= {removed, cmp_leg, cmp_group};
         release_index <= cmp_index;
     end
 
     // Reserved and always-zero bits are tied off outside the registers
     assign rsp_data = {4'd0, rsp_fields[54:45], 2'b00, rsp_fields[44:42], 2'b00, rsp_fields[41:3], 1'b0, rsp_fields[2:0]};
     assign ctl_data = {ctl_fields[27:1], 1'b0, ctl_fields[0]};
+
+    // ------------------------------------------------------------------------
+    // Cancel-done queue
+    // ------------------------------------------------------------------------
+
+    // A not-found answer must not overtake the fire of the leg it names, so
+    // it leaves only after the fire lane has sent every fire decided before
+    // its cancel's compare. In the cycle after that compare, fires_decided
+    // holds exactly those. A removal waits only behind earlier answers.
+    // The link's window of 4 cancels bounds the queue, so it has no full
+    // check.
+    wire         answer_head_valid;
+    wire [19:0]  answer_head;
+    wire [7:0]   answer_lead = fires_sent - answer_head[19:12];
+    wire         answer_pop  = answer_head_valid & (answer_head[11] | (answer_lead < 8'd128));
+
+    stb_shard_fifo #(
+        .WIDTH (20),
+        .DEPTH (4),
+        .ADDR  (2)
+    ) u_answer_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .push       (answer_valid),
+        .push_data  ({fires_decided, answer_data}),
+        .pop        (answer_pop),
+        .head_valid (answer_head_valid),
+        .head_data  (answer_head)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cxd_valid <= 1'b0;
+        end else begin
+            cxd_valid <= answer_pop;
+        end
+    end
+
+    always @(posedge clk) begin
+        cxd_data <= answer_head[11:0];
+    end
 
 endmodule

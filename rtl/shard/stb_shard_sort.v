@@ -18,7 +18,8 @@ module stb_shard_sort #(
 
     output reg            fire_valid,
     output reg  [134:0]   fire_data,
-    input  wire           fire_credit
+    input  wire           fire_credit,
+    output reg  [7:0]     sent
 );
 
     // One batch plus the three reads in flight, so that the next batch is
@@ -195,8 +196,10 @@ module stb_shard_sort #(
     always @(posedge clk) begin
         if (!rst_n) begin
             fire_valid <= 1'b0;
+            sent       <= 8'd0;
         end else begin
             fire_valid <= drain;
+            sent       <= sent + {7'd0, fire_valid};
         end
     end
 

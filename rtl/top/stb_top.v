@@ -156,6 +156,42 @@ module stb_top (
     wire partition_ready = &sts_stage;
 
     // ------------------------------------------------------------------------
+    // Placement answers and GROUP_CLOSED for the router
+    // ------------------------------------------------------------------------
+
+    reg  [3:0] placement_answer;
+    reg        closed_valid;
+    reg  [9:0] closed_group;
+    wire [3:0] placement_rsp;
+
+    // ACCEPTED (1) and REJECTED (2) at each shard's port
+    genvar shard_number;
+    generate
+        for (shard_number = 0; shard_number < 4; shard_number = shard_number + 1) begin : g_answer
+            wire [3:0] code = shard_rsp_data[64 * shard_number +: 4];
+
+            assign placement_rsp[shard_number] = shard_rsp_valid[shard_number] & ((code == 4'd1) | (code == 4'd2));
+        end
+    endgenerate
+
+    // One stage between the ports and the router, with GROUP_CLOSED (6) from
+    // the link. Any later arrival only holds a CLOSE or a closing group's
+    // leg longer.
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            placement_answer <= 4'b0;
+            closed_valid     <= 1'b0;
+        end else begin
+            placement_answer <= placement_rsp;
+            closed_valid     <= link_rsp_valid & (link_rsp_data[3:0] == 4'd6);
+        end
+    end
+
+    always @(posedge clk) begin
+        closed_group <= link_rsp_data[59:50];
+    end
+
+    // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
 
@@ -266,6 +302,9 @@ module stb_top (
         .link_cmd_valid   (link_cmd_valid),
         .link_cmd_data    (link_cmd_data),
         .link_cmd_credit  (link_cmd_credit),
+        .placement_answer (placement_answer),
+        .closed_valid     (closed_valid),
+        .closed_group     (closed_group),
         .reject_push      (reject_push),
         .reject_valid     (reject_valid),
         .reject_data      (reject_data),

@@ -222,6 +222,10 @@ module stb_top_merge_west (
 
     wire [59:0] output_data;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [59:0] output_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     stb_top_skid #(
         .WIDTH (60)
     ) u_skid (
@@ -234,7 +238,8 @@ module stb_top_merge_west (
         .in_data     (merged),
         .out_valid   (rsp_valid),
         .out_ready   (rsp_ready),
-        .out_data    (output_data)
+        .out_data    (output_data),
+        .load_data   (output_next)
     );
 
     assign rsp_data = {4'b0, output_data};

@@ -20,6 +20,10 @@ module stb_top_router (
     output wire [33:0]  link_cmd_data,
     input  wire         link_cmd_credit,
 
+    input  wire [3:0]   placement_answer,
+    input  wire         closed_valid,
+    input  wire [9:0]   closed_group,
+
     output wire         reject_push,
     output reg          reject_valid,
     output wire [59:0]  reject_data,
@@ -43,6 +47,11 @@ module stb_top_router (
     wire         head_ready;
     wire [123:0] head;
 
+    // Only the opcode, OCO bit and group of the next head are read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [123:0] head_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     stb_top_skid #(
         .WIDTH (124)
     ) u_skid (
@@ -55,7 +64,8 @@ module stb_top_router (
         .in_data     (cmd_data),
         .out_valid   (head_valid),
         .out_ready   (head_ready),
-        .out_data    (head)
+        .out_data    (head),
+        .load_data   (head_next)
     );
 
     // ------------------------------------------------------------------------
@@ -64,6 +74,7 @@ module stb_top_router (
 
     wire [3:0] opcode    = head[3:0];
     wire [1:0] shard     = head[11:10];
+    wire [9:0] group     = head[112:103];
     wire       is_place  = (opcode == OP_PLACE);
     wire       is_cancel = (opcode == OP_CANCEL);
     wire       is_close  = (opcode == OP_CLOSE);
@@ -93,17 +104,22 @@ module stb_top_router (
     reg [2:0]  link_credit;
     reg [3:0]  credit_stage;
     reg        link_credit_stage;
+    reg        close_valid;
+    reg        oco_held;
+    wire       close_send;
 
     wire shard_room  = |shard_credit[shard * 4 +: 4];
     wire link_room   = |link_credit;
-    wire target_room = to_shard ? shard_room : (to_link ? link_room : ~reject_valid);
+    wire target_room = to_shard ? (shard_room & ~oco_held) : (to_link ? (~close_valid | close_send) : ~reject_valid);
 
     assign head_ready = target_room;
 
     wire       dispatch       = head_valid & head_ready;
     wire       shard_dispatch = dispatch & to_shard;
+    wire       close_load     = dispatch & to_link;
     wire [3:0] shard_select   = 4'b0001 << shard;
     wire [3:0] shard_sent     = shard_select & {4{shard_dispatch}};
+    wire [3:0] shard_placed   = shard_sent & {4{is_place}};
 
     integer index;
 
@@ -116,12 +132,150 @@ module stb_top_router (
         end else begin
             credit_stage      <= shard_cmd_credit;
             link_credit_stage <= link_cmd_credit;
-            link_credit       <= link_credit - {2'b0, dispatch & to_link} + {2'b0, link_credit_stage};
+            link_credit       <= link_credit - {2'b0, close_send} + {2'b0, link_credit_stage};
             for (index = 0; index < 4; index = index + 1) begin
                 shard_credit[index * 4 +: 4] <= shard_credit[index * 4 +: 4] - {3'b0, shard_sent[index]} + {3'b0, credit_stage[index]};
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Placements awaiting their answer
+    // ------------------------------------------------------------------------
+
+    // Shards answer at their own pace but each in order, so the CLOSE hold
+    // counts per shard. The command credits keep at most 10 placements of a
+    // shard unanswered.
+    wire [3:0] close_waiting;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_answer
+            reg  [4:0] unanswered;
+            reg  [4:0] close_wait;
+            wire [4:0] unanswered_next = unanswered + {4'b0, shard_placed[lane]} - {4'b0, placement_answer[lane]};
+
+            // The CLOSE's own cycle dispatches no placement, so the count it
+            // loads holds exactly the placements ahead of it. Later answers
+            // only saturate.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    unanswered <= 5'd0;
+                    close_wait <= 5'd0;
+                end else begin
+                    unanswered <= unanswered_next;
+                    if (close_load) begin
+                        close_wait <= unanswered_next;
+                    end else if (placement_answer[lane] && close_wait != 5'd0) begin
+                        close_wait <= close_wait - 5'd1;
+                    end
+                end
+            end
+
+            assign close_waiting[lane] = (close_wait != 5'd0);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // CLOSE register and closing groups
+    // ------------------------------------------------------------------------
+
+    // Eight groups, so that back-to-back CLOSEs of free groups are limited by
+    // the link's response rate and not by the round trip to GROUP_CLOSED
+    localparam TABLE = 8;
+
+    reg  [33:0]          close_fields;
+    reg  [TABLE-1:0]     closing_valid;
+    wire [TABLE*10-1:0]  closing_group;
+    reg  [TABLE-1:0]     closing_free;
+    reg  [TABLE-1:0]     closing_done;
+    reg         free_seen;
+    reg         done_seen;
+    integer     entry;
+
+    wire [9:0]  close_group = close_fields[9:0];
+    wire        table_room  = ~&closing_valid;
+
+    assign close_send = close_valid & ~|close_waiting & table_room & link_room;
+
+    // Lowest free entry, and the lowest entry of the group that a
+    // GROUP_CLOSED ends
+    always @* begin
+        free_seen = 1'b0;
+        done_seen = 1'b0;
+        for (entry = 0; entry < TABLE; entry = entry + 1) begin
+            closing_free[entry] = ~closing_valid[entry] & ~free_seen;
+            closing_done[entry] = closed_valid & closing_valid[entry] & (closing_group[entry * 10 +: 10] == closed_group) & ~done_seen;
+            free_seen           = free_seen | ~closing_valid[entry];
+            done_seen           = done_seen | closing_done[entry];
+        end
+    end
+
+    // An OCO leg of a closing group waits at the head, and so does every
+    // command behind it. The hold is registered for the next head against
+    // the next state of the table, with both candidates for the head
+    // compared ahead of the late load select.
+    wire [9:0]  next_group = head_next[112:103];
+    wire        next_leg   = head_next[102] & (head_next[3:0] == OP_PLACE);
+    wire        head_leg   = is_place & head[102];
+    reg  [TABLE-1:0] next_match;
+    reg  [TABLE-1:0] head_match;
+
+    always @* begin
+        for (entry = 0; entry < TABLE; entry = entry + 1) begin
+            next_match[entry] = closing_valid[entry] & ~closing_done[entry] & (closing_group[entry * 10 +: 10] == next_group);
+            head_match[entry] = closing_valid[entry] & ~closing_done[entry] & (closing_group[entry * 10 +: 10] == group);
+        end
+    end
+
+    // A head that leaves as a CLOSE is in the CLOSE register on the next edge
+    wire next_closing = (|next_match) | (close_valid & (close_group == next_group)) | (head_valid & is_close & (group == next_group));
+    wire head_closing = (|head_match) | (close_valid & (close_group == group));
+    wire head_load    = ~head_valid | head_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            oco_held <= 1'b0;
+        end else begin
+            oco_held <= head_load ? (next_leg & next_closing) : (head_leg & head_closing);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            close_valid   <= 1'b0;
+            closing_valid <= {TABLE{1'b0}};
+        end else begin
+            if (close_load) begin
+                close_valid <= 1'b1;
+            end else if (close_send) begin
+                close_valid <= 1'b0;
+            end
+            closing_valid <= (closing_valid | (closing_free & {TABLE{close_send}})) & ~closing_done;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (close_load) begin
+            close_fields <= {head[101:78], group};
+        end
+    end
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < TABLE; slot = slot + 1) begin : g_closing
+            reg [9:0] value;
+
+            always @(posedge clk) begin
+                if (close_send && closing_free[slot]) begin
+                    value <= close_group;
+                end
+            end
+
+            assign closing_group[slot * 10 +: 10] = value;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Sequence counter
@@ -155,7 +309,7 @@ module stb_top_router (
             link_cmd_valid  <= 1'b0;
         end else begin
             shard_cmd_valid <= shard_sent;
-            link_cmd_valid  <= dispatch & to_link;
+            link_cmd_valid  <= close_send;
         end
     end
 
@@ -166,7 +320,18 @@ module stb_top_router (
 
     // Op bit 1 is always 0 (PLACE or CANCEL only)
     assign shard_cmd_data = {command_stage, 1'b0, cancel_stage};
-    assign link_cmd_data  = {command_stage[97:74], command_stage[108:99]};
+
+    // The next CLOSE can load on the edge of a send, so the sent fields are
+    // staged.
+    reg [33:0] close_stage;
+
+    always @(posedge clk) begin
+        if (close_send) begin
+            close_stage <= close_fields;
+        end
+    end
+
+    assign link_cmd_data  = close_stage;
 
     // ------------------------------------------------------------------------
     // Top reject
