@@ -33,10 +33,11 @@ if {$stage eq "grt"} {
     # No repair_design here. At the top it buffers every net that runs beside
     # or over a partition against crosstalk, which no limit asks for, and
     # added 5,238 buffers that overflowed the channels. Slew and load were
-    # repaired at placement and after the clock tree.
+    # repaired at placement and after the clock tree. Hold aims just under
+    # zero, as in the clock stage, so that ends which meet it get no padding.
     global_route -start_incremental
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin -0.01
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repaired.rpt
     report_overflow $build_dir/grt/congestion_repaired.rpt
