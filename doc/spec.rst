@@ -476,7 +476,10 @@ register is full. The router keeps the groups of up to four CLOSEs that
 the link has not yet answered, and a CLOSE goes to the link only with a
 free entry. An OCO placement to a group in that table or in the CLOSE
 register waits at the command head until no entry names the group, each
-GROUP_CLOSED at the link's response port clearing one entry of its group. The sequence counter is 38 bits
+GROUP_CLOSED at the link's response port clearing one entry of its group.
+The group is compared from the registered head, so every OCO placement
+spends at least one cycle at the head and back-to-back OCO placements
+leave at one in two cycles. Other commands leave at one a cycle. The sequence counter is 38 bits
 and starts at 0 after a core reset. It saturates at ``2^38 - 1``, so at most
 ``2^38 - 1`` placements are stamped per core reset. Once it has saturated,
 placements are rejected with SEQ_SATURATED until the next core reset, and a

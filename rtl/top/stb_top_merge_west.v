@@ -222,10 +222,6 @@ module stb_top_merge_west (
 
     wire [59:0] output_data;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [59:0] output_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     stb_top_skid #(
         .WIDTH (60)
     ) u_skid (
@@ -238,8 +234,7 @@ module stb_top_merge_west (
         .in_data     (merged),
         .out_valid   (rsp_valid),
         .out_ready   (rsp_ready),
-        .out_data    (output_data),
-        .load_data   (output_next)
+        .out_data    (output_data)
     );
 
     assign rsp_data = {4'b0, output_data};

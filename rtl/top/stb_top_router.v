@@ -47,11 +47,6 @@ module stb_top_router (
     wire         head_ready;
     wire [123:0] head;
 
-    // Only the opcode, OCO bit and group of the next head are read
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [123:0] head_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     stb_top_skid #(
         .WIDTH (124)
     ) u_skid (
@@ -64,8 +59,7 @@ module stb_top_router (
         .in_data     (cmd_data),
         .out_valid   (head_valid),
         .out_ready   (head_ready),
-        .out_data    (head),
-        .load_data   (head_next)
+        .out_data    (head)
     );
 
     // ------------------------------------------------------------------------
@@ -106,11 +100,14 @@ module stb_top_router (
     reg        link_credit_stage;
     reg        close_valid;
     reg        oco_held;
+    reg        head_checked;
     wire       close_send;
+    wire       head_leg = is_place & head[102];
 
     wire shard_room  = |shard_credit[shard * 4 +: 4];
     wire link_room   = |link_credit;
-    wire target_room = to_shard ? (shard_room & ~oco_held) : (to_link ? (~close_valid | close_send) : ~reject_valid);
+    wire leg_clear   = ~head_leg | (head_checked & ~oco_held);
+    wire target_room = to_shard ? (shard_room & leg_clear) : (to_link ? (~close_valid | close_send) : ~reject_valid);
 
     assign head_ready = target_room;
 
@@ -212,32 +209,28 @@ module stb_top_router (
     end
 
     // An OCO leg of a closing group waits at the head, and so does every
-    // command behind it. The hold is registered for the next head against
-    // the next state of the table, with both candidates for the head
-    // compared ahead of the late load select.
-    wire [9:0]  next_group = head_next[112:103];
-    wire        next_leg   = head_next[102] & (head_next[3:0] == OP_PLACE);
-    wire        head_leg   = is_place & head[102];
-    reg  [TABLE-1:0] next_match;
+    // command behind it. The hold is decided from the registered head, so
+    // an OCO placement spends at least one cycle at the head before it can
+    // leave, and the command inputs stay clear of the table's compares.
+    // While the head stays, no CLOSE can enter the CLOSE register, so the
+    // decision still holds in the next cycle or errs towards holding.
     reg  [TABLE-1:0] head_match;
 
     always @* begin
         for (entry = 0; entry < TABLE; entry = entry + 1) begin
-            next_match[entry] = closing_valid[entry] & ~closing_done[entry] & (closing_group[entry * 10 +: 10] == next_group);
             head_match[entry] = closing_valid[entry] & ~closing_done[entry] & (closing_group[entry * 10 +: 10] == group);
         end
     end
 
-    // A head that leaves as a CLOSE is in the CLOSE register on the next edge
-    wire next_closing = (|next_match) | (close_valid & (close_group == next_group)) | (head_valid & is_close & (group == next_group));
     wire head_closing = (|head_match) | (close_valid & (close_group == group));
-    wire head_load    = ~head_valid | head_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            oco_held <= 1'b0;
+            oco_held     <= 1'b0;
+            head_checked <= 1'b0;
         end else begin
-            oco_held <= head_load ? (next_leg & next_closing) : (head_leg & head_closing);
+            oco_held     <= head_leg & head_closing;
+            head_checked <= head_valid & ~head_ready;
         end
     end
 

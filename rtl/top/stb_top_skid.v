@@ -14,8 +14,7 @@ module stb_top_skid #(
     input  wire [WIDTH-1:0] in_data,
     output reg              out_valid,
     input  wire             out_ready,
-    output reg  [WIDTH-1:0] out_data,
-    output wire [WIDTH-1:0] load_data
+    output reg  [WIDTH-1:0] out_data
 );
 
     reg             skid_valid;
@@ -24,8 +23,6 @@ module stb_top_skid #(
     wire in_take    = in_valid & in_ready;
     wire out_load   = ~out_valid | out_ready;
     wire skid_next  = ~out_load & (skid_valid | in_take);
-
-    assign load_data = skid_valid ? skid_data : in_data;
 
     // Occupancy
     always @(posedge clk) begin
@@ -53,7 +50,7 @@ module stb_top_skid #(
     // Data
     always @(posedge clk) begin
         if (out_load) begin
-            out_data <= load_data;
+            out_data <= skid_valid ? skid_data : in_data;
         end
         if (~out_load & in_take) begin
             skid_data <= in_data;
