@@ -17,7 +17,7 @@ stb_link,wire_length_um,252904
 stb_shard,bench_orders_per_kcycle,1000
 stb_shard,bench_trigger_latency_cycles,15
 stb_shard,bench_updates_per_kcycle,1000
-stb_shard,cell_area_um2,4472.74
+stb_shard,cell_area_um2,4577.77
 stb_shard,core_area_um2,8817.98
 stb_shard,die_area_um2,14631.3
 stb_shard,excepted_endpoints,0
@@ -26,7 +26,7 @@ stb_shard,hold_slack_ns,0.004752
 stb_shard,period_ns,1.176
 stb_shard,power_mw,41.9422
 stb_shard,setup_slack_ns,0.113217
-stb_shard,synth_cells,21131
+stb_shard,synth_cells,21439
 stb_shard,timed_endpoints,29260
 stb_shard,wire_length_um,225668
 stb_top,bench_orders_per_kcycle,1000

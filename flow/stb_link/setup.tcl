@@ -35,14 +35,16 @@ set sram_places {
 # shard that drives it, so that no two lane buses cross in a channel: u_shard0
 # comes down the west channel above u_shard2, and u_shard1 down the east
 # channel above u_shard3. Commands and responses take the west end of the
-# north edge, nearest the merge.
+# north edge, nearest the merge. Clock, reset and scan pins keep to 64-80 um
+# of the north edge. Placed further west, their routes north crowd the
+# channel between u_shard0 and u_shard1, which global routing then overflows.
 set pin_groups {
     left:80-110   {fire0_* ctl0_* cxl0_* cxd0_*}
     left:45-78    {fire2_* ctl2_* cxl2_* cxd2_*}
     right:78-110  {fire1_* ctl1_* cxl1_* cxd1_*}
     right:45-76   {fire3_* ctl3_* cxl3_* cxd3_*}
     top:2-40      {cmd_* rsp_*}
-    top:42-119    {clk rst_n sts_ready scan_en scan_in* scan_out*}
+    top:64-80     {clk rst_n sts_ready scan_en scan_in* scan_out*}
     bottom:49-72  {ord_*}
 }
 

@@ -22,7 +22,11 @@ if {$stage eq "grt"} {
     set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
     set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 
-    global_route -congestion_report_file $build_dir/grt/congestion.rpt -verbose
+    # The junction of the four channels west of u_link ends global routing
+    # with some edges over capacity. Detailed routing and the reroute rounds
+    # of the final stage close them, so the stage goes on and the routed
+    # layout is judged.
+    global_route -congestion_report_file $build_dir/grt/congestion.rpt -verbose -allow_congestion
     report_overflow $build_dir/grt/congestion.rpt
 
     estimate_parasitics -global_routing
