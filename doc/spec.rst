@@ -463,23 +463,34 @@ queue per shard, fed on credits. It forms each shard's update from the
 market update, with a reference price and a present bit per side.
 
 The router stamps the sequence on each placement and routes placements and
-cancels by instrument and CLOSE to the link. The router counts, for each
-shard, the placements sent to it and not yet answered (ACCEPTED or REJECTED
-at the shard's response port, after one register stage). A CLOSE waits in
-a CLOSE register with four down-counters, loaded with those counts when it
-enters. Each drops with its own shard's answers and stops at 0, and the
-CLOSE goes to the link once all four are 0. A single count over all
-shards would not serve, because a later placement answered by a quiet
-shard would stand in for an earlier one still queued at a busy shard. Commands behind the CLOSE keep going
+cancels by instrument and CLOSE to the link.
+
+The router counts, for each shard, the placements sent to it and not yet
+answered. An answer is an ACCEPTED, or a REJECTED for a full row or store,
+of an instrument of that shard, seen where responses leave the block,
+beside the router. A CLOSE waits in a CLOSE register with four
+down-counters, loaded with those counts when it enters. Each drops with its
+own shard's answers and stops at 0, and the CLOSE goes to the link once all
+four are 0. A single count over all shards would not serve, because a later
+placement answered by a quiet shard would stand in for an earlier one still
+queued at a busy shard. Answers are read at the block's output rather than
+at the partitions' ports, which only makes the wait longer, so that the
+router stays beside its command pins. Commands behind the CLOSE keep going
 to the shards, and a second CLOSE waits at the command head while the
-register is full. The router keeps the groups of up to four CLOSEs that
-the link has not yet answered, and a CLOSE goes to the link only with a
-free entry. An OCO placement to a group in that table or in the CLOSE
-register waits at the command head until no entry names the group, each
-GROUP_CLOSED at the link's response port clearing one entry of its group.
-The group is compared from the registered head, so every OCO placement
-spends at least one cycle at the head and back-to-back OCO placements
-leave at one in two cycles. Other commands leave at one a cycle. The sequence counter is 38 bits
+register is full.
+
+The router keeps the groups of up to sixteen CLOSEs whose GROUP_CLOSED has
+not yet left the block, and a CLOSE goes to the link only with a free
+entry. Sixteen entries cover the round trip, so that back-to-back CLOSEs
+are limited by the link's response rate. An OCO placement to a group in
+that table or in the CLOSE register waits at the command head until no
+entry names the group, each GROUP_CLOSED leaving the block clearing one
+entry of its group. The group is compared from the registered head, so
+every OCO placement spends at least one cycle at the head and back-to-back
+OCO placements leave at one in two cycles. Other commands leave at one a
+cycle.
+
+The sequence counter is 38 bits
 and starts at 0 after a core reset. It saturates at ``2^38 - 1``, so at most
 ``2^38 - 1`` placements are stamped per core reset. Once it has saturated,
 placements are rejected with SEQ_SATURATED until the next core reset, and a

@@ -164,31 +164,31 @@ module stb_top (
     reg  [9:0] closed_group;
     wire [3:0] placement_rsp;
 
-    // ACCEPTED (1) and REJECTED (2) at each shard's port
-    genvar shard_number;
-    generate
-        for (shard_number = 0; shard_number < 4; shard_number = shard_number + 1) begin : g_answer
-            wire [3:0] code = shard_rsp_data[64 * shard_number +: 4];
+    // Both are read where responses leave the block, beside the router. A
+    // shard's placement answer is an ACCEPTED, or a REJECTED for a full row
+    // or store, of an instrument of that shard. Read there, an answer or a
+    // GROUP_CLOSED is always later than at the partitions' ports, which only
+    // holds a CLOSE or a closing group's leg longer.
+    wire       rsp_taken = rsp_valid & rsp_ready;
+    wire [3:0] out_code   = rsp_data[3:0];
+    wire [3:0] out_reason = rsp_data[49:46];
+    wire [1:0] out_shard  = rsp_data[44:43];
+    wire       out_answer = rsp_taken & ((out_code == 4'd1) | ((out_code == 4'd2) & ((out_reason == 4'd1) | (out_reason == 4'd2))));
 
-            assign placement_rsp[shard_number] = shard_rsp_valid[shard_number] & ((code == 4'd1) | (code == 4'd2));
-        end
-    endgenerate
+    assign placement_rsp = {4{out_answer}} & (4'b0001 << out_shard);
 
-    // One stage between the ports and the router, with GROUP_CLOSED (6) from
-    // the link. Any later arrival only holds a CLOSE or a closing group's
-    // leg longer.
     always @(posedge clk) begin
         if (!core_rst_n) begin
             placement_answer <= 4'b0;
             closed_valid     <= 1'b0;
         end else begin
             placement_answer <= placement_rsp;
-            closed_valid     <= link_rsp_valid & (link_rsp_data[3:0] == 4'd6);
+            closed_valid     <= rsp_taken & (out_code == 4'd6);
         end
     end
 
     always @(posedge clk) begin
-        closed_group <= link_rsp_data[59:50];
+        closed_group <= rsp_data[59:50];
     end
 
     // ------------------------------------------------------------------------

@@ -177,9 +177,10 @@ module stb_top_router (
     // CLOSE register and closing groups
     // ------------------------------------------------------------------------
 
-    // Eight groups, so that back-to-back CLOSEs of free groups are limited by
-    // the link's response rate and not by the round trip to GROUP_CLOSED
-    localparam TABLE = 8;
+    // Sixteen groups, so that back-to-back CLOSEs of free groups are limited
+    // by the link's response rate and not by the round trip to GROUP_CLOSED
+    // leaving the block
+    localparam TABLE = 16;
 
     reg  [33:0]          close_fields;
     reg  [TABLE-1:0]     closing_valid;
