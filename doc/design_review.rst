@@ -210,13 +210,14 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - The bypass of both resets is a wrapper of kept library cells in the
        shared library, and the rst_n crossing is a checked reset crossing.
-     - crossings (run T10), scan shift and four-state checks
+     - Four-state run of the RTL (passes, run B4). The crossing check
+       needs a routed top and has not run on it (record t10_top_closure)
    * - CL-3
      - Run T8 added 5,477 hold-delay cells to a top of 13,008 cells.
      - Medium
      - Hold repair no longer pads ends that meet hold, and input ports get
        their hold delay once at the port instead of at every load.
-     - Record T9 (1,272 cells), run T10
+     - Record T9 (1,272 cells on the base RTL); not yet on the closure RTL
    * - CL-4
      - Mutants of the cancel scan's reset, the link's response credits and
        the refused AHB access change only cycle counts and survive.
@@ -224,15 +225,15 @@ that last exercised it (the run records list them) and its result.
      - The interface states the link's response rate and what a refused
        access leaves behind, and the rate and reset_bus runs check them.
        The cancel scan's reset changes no port (record M3).
-     - rate, reset_bus (pass, run M3); the cancel scan's reset still
-       survives
+     - rate, reset_bus (pass, runs M3 and M4); the cancel scan's reset
+       still survives
    * - CL-5
      - The link is placed at 52.6% against the 50% its outline was fixed
        for.
      - Note
      - The outline stays. The floorplan check reports the placed
        utilization after CL-1.
-     - Floorplan check (run L10)
+     - Floorplan check (52.7% placed, run L10)
    * - OC-1
      - With ord_ready at 0, cancel-done answers held behind undecided fires
        overflow the link's queue if the window reopens on arrival.

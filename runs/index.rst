@@ -46,6 +46,10 @@ R11  stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473  
 L9   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
 T8   stb_top    sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
 F1   all        flat        +103.4    0         +4.0   --        --      --          95e80fa
+T9   stb_top    sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
+R12  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
+L10  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
+T10d stb_top    route       +48.9     --        +4.2   1,991     65      --          3c24fcf
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -107,6 +111,28 @@ every loaded driver annotated. Its hold inside each block is within 0.1 ps
 of the blocks' own runs, and hold across block edges is +21.9 ps. The
 verdict lines of R11, L9 and T8 and the flat timing report are kept in
 ``runs/excerpts``.
+
+T9 reran the top's clock, global route, route and final stages on T8's
+layouts and RTL with the hold repair changed (record t9_top_hold): the
+delay cells fell from 5,477 to 1,272, and sign-off's timing group passed
+with setup +147.2 ps and hold +0.07 ps. Only the timing group was run, so
+its overflow is the global route's and no DRC count is given. R12 and L10
+are the partitions' whole runs on the OCO closure RTL. L10 gives SIGNOFF
+PASS with all 29 checks (mutants 86.7% and 95%, coverage 96.3% of lines and
+94.3% of branches, power 35.0 mW, IR drop 0.200%). R12 passed 28 checks and
+failed only the record of its old cell area (4,472.7 against 4,577.8 um2),
+which was then renewed with the placement and size checks alone (mutants
+93.3% and 85%, coverage 100%, power 42.0 mW, IR drop 0.196%). T10a to T10e
+are the top's routes on that RTL, none of which closes (record
+t10_top_closure); T10d is the best, and its slack and hold are those of
+global route. B4 is the design and bench check of every level on commit
+3c24fcf: every run passes, the new close tests included. M3 and M4 are the
+top's mutant and coverage runs with the tests for the survivors of M2
+(record m1_mutants), M4 on commit 3c24fcf: 86.7% of the draw over all
+modules and 85% of the control draw, with 100% of lines and branches. K2 is
+``make model`` on the models of commit bc63f20 with the admission model's
+serialized ARM rule: both models pass and all nine broken variants fail as
+expected (specification, section 11).
 
 Run C1 is ``make signoff`` on a clean clone of commit 11ddbae, in 61
 minutes on eight threads. It rebuilt every level from the RTL, and the

@@ -20,70 +20,77 @@ partitions' own pictures are `doc/images/stb_shard.png` and
 
 ## Status
 
-The base revision is **signed off**. The whole sign-off runs of all three
-levels give SIGNOFF PASS: the shard (run R11) and the link (run L9) at
-commit 437dd0d, and the top (run T8) at commit 95e80fa, which reads the
-partitions' routed views and their runs. The project's own checks pass on
-the same layouts: flat timing (run F1), the scan shift simulation of every
-chain, the four-state simulation and the floorplan check. `make signoff` on
-a clean clone (run C1) rebuilt every level and repeated these verdicts. The
-double-trigger revision is not built yet.
+The base revision is being closed again after a review of what was signed
+off. The OCO guarantee no longer rests on client rules: the link cancels
+every leg of a group at CLOSE and frees it only when each leg is gone and
+its fire decided, the top holds a CLOSE behind earlier placements and a
+placement behind its group's CLOSE, and both Murphi models check this for a
+client that sends any command at any time. The test-mode reset bypass is a
+wrapper of kept cells, and the top's hold repair no longer pads ends that
+meet hold. These changes are in the RTL at commit 3c24fcf, and every bench
+run passes on it at all three levels.
 
-RTL freeze is declared at commit c51799b, the last change to `rtl/`. From
-then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The partition outlines are final: the shard is
-120.96 x 120.96 um (14,631 um2) and the link 120.96 x 112.32 um
-(13,586 um2), and the top is the L of 398.304 x 265.680 um with the notch
-from (265.536, 177.120).
+The partitions are signed off on the closure RTL: the shard in run R12 and
+the link in run L10 (SIGNOFF PASS; the shard's only failure was its record
+of the old cell area, which was then renewed). **The top is not signed off
+on the closure RTL.** Its detailed routing does not close in the junction
+of the channels west of `u_link` (65 violations left in the best run,
+T10d), so there is no top layout, top sign-off, flat timing or clean-clone
+run of `make signoff` on this RTL, and RTL freeze is not declared again.
+The top's own record (`runs/t10_top_closure.rst`) gives the runs and the
+causes found so far. The base revision's top signed off in run T8 on the
+RTL before these changes (commit 95e80fa). The double-trigger revision is
+not built.
+
+The partition outlines are final: the shard is 120.96 x 120.96 um
+(14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
+the L of 398.304 x 265.680 um with the notch from (265.536, 177.120).
 
 The figures below come from the runs in `runs/index.rst`, at the commits
 named there, and the bench figures from the sign-off runs' bench check.
 The targets of the specification against the measured results are given in
-the following table.
+the following table. Top figures are those of run T8 on the RTL before the
+closure changes, and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +113.2, link +175.2, top +153.6 (extracted); flat +103.4 | R11, L9, T8, F1 |
-| Hold at FF | >= 0 ps | shard +4.8, link +3.1, top +6.9; flat +4.0 | R11, L9, T8, F1 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6 (extracted); top +153.6 and flat +103.4 before the closure | R12, L10, T8, F1 |
+| Hold at FF | >= 0 ps | shard +5.6, link +4.9; top +6.9 and flat +4.0 before the closure | R12, L10, T8, F1 |
 | Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
-| Updates per 1,000 cycles | >= 1,000 | 1,000 | T8 |
-| Child orders per 1,000 cycles | >= 1,000 | 1,000 | T8 |
-| Update-to-child-order latency | <= 18 cycles | 15 cycles, every shard | T8 |
-| OCO: no group releases both legs | never | held in every run with OCO traffic; both Murphi models pass under the client rules | T8, `make model` |
-| Partition utilization (cells over area less SRAMs) | 50% | shard 47.8% placed, 51.4% routed; link 52.6% placed, 56.4% routed | R11, L9 |
+| Updates per 1,000 cycles | >= 1,000 | 1,000 | B4 |
+| Child orders per 1,000 cycles | >= 1,000 | 1,000 | B4 |
+| Update-to-child-order latency | <= 18 cycles | 15 cycles, every shard | B4 |
+| OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client, and the old CLOSE fails the message model | B4, K2 |
+| Partition utilization (cells over area less SRAMs) | 50% | shard 48.6% placed; link 52.7% placed | R12, L10 |
 | Channels between partitions | <= 12 um | 11.664 and 10.8 um | T8 |
-| SLVT share | <= 35% | shard 1.1%, link 0.7%, top 0.8% (routed) | R11, L9, T8 |
-| Power on the workload at TT | reported | shard 41.9 mW, link 34.8 mW, whole chip 209.0 mW | R11, L9, T8 |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.159% | R11, L9, T8 |
-| DRC and LVS | clean | clean at every level | R11, L9, T8 |
-| Scan chains | <= about 700 flops | shard 12 of 566 or 567, link 16 of 603 or 604, top 73 (the partitions' 64 and 9 of its own, at most 654), all shifted through the top | R11, L9, T8 |
-| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,131 / 27,875 / 13,008 after synthesis | R11, L9, T8 |
-| Coverage of lines and branches | >= 90% | 100% / 100% at the partitions, top 100% / 99.6% | R11, L9, T8 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 90% / 90%, top 90% / 80% | R11, L9, T8 |
-
-The top's utilization over the L less the partitions is 15.6% (3,422 um2
-of cells on 21,951 um2), and 80.3% with the partitions. The link's routed
-utilization is above its 50% because the clock tree and hold repair added
-7% of cells after placement, where the outline was sized. Its figure at
-placement is within the plan's tolerance.
+| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | R12, L10 |
+| Power on the workload at TT | reported | shard 42.0 mW, link 35.0 mW; whole chip 209.0 mW before the closure | R12, L10, T8 |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top 1.159% before the closure | R12, L10, T8 |
+| DRC and LVS | clean | clean at the partitions; the top does not route clean on the closure RTL | R12, L10, T10d |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all (run T8) | R12, L10, T8 |
+| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,185 after synthesis | R12, L10, T10d |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R12, L10, M4 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 86.7% / 95%, top 86.7% / 85% | R12, L10, M4 |
+| Top hold-delay cells | a few hundred | 1,272, from 5,477, on T8's layout with the base RTL | T9 |
 
 Weaknesses found and listed:
 
-- Hold slack is thin: +3.1 ps in the link and +4.0 ps inside the link in
-  flat timing at FF.
-- The OCO guarantee rests on the client rules of the interface, section 4.
-  A client that closes a group before each leg's final outcome can get a
-  double release, as the message model shows.
-- Mutant survivors 14, 19 and 23 of the top's draw change nothing that the
-  ports show.
-- In the top's netlist the test-mode reset bypass is one OA222 whose
-  consensus term still names rst_n. The crossing check takes it as scheme
-  "other" on the written reason, not verified.
-- Hold repair added 5,477 delay cells to the top in run T8 (1,675 after
-  the clock tree, 2,698 at global route and 1,104 in the ECO). A timing
-  probe on run T5 showed the top's tree clocking the west merge about
-  170 ps after the shards' clock pins at the fast corner, and the tree's
-  balance against the partitions was not worked further.
+- The top does not route clean on the closure RTL (run T10d).
+- Hold slack is thin: +4.9 ps in the link and +5.6 ps in the shard.
+- Mutant survivors of the top's draw: the cancel scan's reset (changes no
+  port), the router's free-entry pick of its closing table, a constant of
+  the link's finish test and one pointer compare of the link's cancel-done
+  queue. Each still needs a better test.
+- With test_mode at 1 the reset synchronizers' outputs and the bypass's
+  functional input are not tested by scan.
+- One client's duplicate OCO legs can fill the link's replay register and,
+  with the cancel window full and ord_ready at 0, stall the control lanes
+  of every shard until ord_ready returns.
+- An OCO placement spends at least one cycle at the command head, so
+  back-to-back OCO placements are accepted at one in two cycles.
+- The top's remaining hold-delay cells (1,272 in run T9) come from input
+  ports, scan-shift ends between free and gated clock leaves, and the
+  repair's padding of ends that meet hold by 0 to 5 ps.
 
 ## Building and testing
 
