@@ -15,7 +15,12 @@ recomputing its budgets. That review gave findings DR-01 to DR-12. A second
 review of the revised plan gave findings RC-1 to RC-6. A review of the
 signed-off base revision gave findings CL-1 to CL-5, and the change that
 answers CL-1 and CL-2 was reviewed again before its RTL (OC-1 to OC-10).
-The two Murphi models found OC-11 to OC-13 in the same change. Every finding below
+The two Murphi models found OC-11 to OC-13 in the same change. The
+double-trigger change was reviewed in the specification before its RTL, by
+working its rules through the pipeline, the index queue, the commands and
+the OCO lifecycle (DT-1 to DT-9), and then by a fresh reviewer given only
+the interface, the specification and the change (DT-10 to DT-15). Every
+finding below
 has a failing case that was worked through, and every fix is part of the
 plan, the Guiyang-STB interface and the Guiyang-STB specification. Later
 work that changes the architecture is reviewed the same way and added here.
@@ -317,6 +322,125 @@ that last exercised it (the run records list them) and its result.
      - The finish rule is applied after CLOSE, DISARM and cancel-done, and
        each waits for GROUP_CLOSED room.
      - Link admission model (passes, run K2)
+   * - DT-1
+     - Under the base rule a row is written back only after a fire, an
+       insertion or a removal. A print that only arms a flagged slot is
+       forwarded to a print of the instrument in the next cycle, which fires
+       it, but a print four cycles later reads the SRAM row with the slot
+       unarmed and arms it again.
+     - High
+     - A row is written back whenever an armed bit changes (specification,
+       section 12.2).
+     - double-trigger tests (not yet written)
+   * - DT-2
+     - With the crossed mask kept as the batch mask, a print that arms a
+       flagged leg counts a decided fire that never leaves the shard. The
+       shard's next not-found cancel answer waits for it for good, and every
+       CLOSE of a group with a leg in that shard hangs.
+     - High
+     - Only fired slots are in the batch mask and in the decided count
+       (section 12.2).
+     - double-trigger tests (not yet written)
+   * - DT-3
+     - The base insertion writes a new slot with flag and armed at 0 and
+       puts the flag only in the store entry, so a flagged placement rests
+       unflagged and fires on the first crossing update, top of book
+       included.
+     - High
+     - A new slot takes its flag from the placement, and insertion, removal
+       and compaction move whole slots (section 12.2).
+     - double-trigger tests (not yet written)
+   * - DT-4
+     - ARM and DISARM name both the OCO control messages and the
+       double-trigger state. A client cancel of an armed flagged leg could
+       be taken to need no DISARM. The link then keeps a stale record, and
+       a replacement of the leg takes the spare record and is cancelled as
+       a second live leg.
+     - Medium
+     - Arming sends nothing to the link, and a client cancel of a flagged
+       OCO leg sends DISARM as in the base, armed or not (section 12.3).
+     - double-trigger tests (not yet written)
+   * - DT-5
+     - The draft let a flagged OCO leg's fire win only if it came
+       before the link's cancel reached the shard. A cancel waiting in the
+       shard's queue behind a firing print loses to it, and the leg is then
+       suppressed at the link instead.
+     - Low
+     - The race is decided at the compare (section 12.3).
+     - double-trigger tests (not yet written)
+   * - DT-6
+     - The Guiyang-STB interface, sections 3 and 4, still gives the base
+       firing rule for every trigger and calls the flag ignored, so a
+       testbench written from it expects a flagged trigger to fire on the
+       first crossing update.
+     - Medium
+     - None yet. The interface must take the rules of specification,
+       section 12.1, before the revision's testbench is written.
+     - --
+   * - DT-7
+     - The specification gave the store entry's flag as 0 in the base
+       revision, but the base shard writes the command's flag there. No
+       port shows the bit.
+     - Low
+     - The specification gives the flag as placed (section 2.2).
+     - --
+   * - DT-8
+     - A stream of prints of one instrument that arms and disarms a flagged
+       slot at every print costs a write-back per print and holds that
+       shard to one update in two cycles.
+     - Low
+     - None. Listed as a weakness (section 12.4). Spread over the shards,
+       the three free cycles in four absorb the write-backs.
+     - --
+   * - DT-9
+     - The draft said that the armed state reaches no port, but a
+       scan shift reads the row registers.
+     - Note
+     - No functional port or register shows the armed state (section
+       12.3).
+     - --
+
+   * - DT-10
+     - The batch was described as both rows as read with a fire mask, while
+       the queue reserves 2 x SLOTS entries an update and gives back what
+       did not fire: five prints in a row that fire one slot each overfill
+       the queue and lose fires.
+     - High
+     - Only the fired indices are written, packed buy row first and lowest
+       slot first, so the give-back is exact and unmasked positions cost
+       no cycle (specification, section 12.2).
+     - double-trigger tests (not yet written)
+   * - DT-11
+     - The interface gives no flagged rule and the ID register does not
+       change, so a client cannot tell which behaviour a part has.
+     - Medium
+     - The interface states the flagged rules for the revision. The ID is
+       kept, because the revision must keep the base's top and pins, so
+       chip integration tells the revisions apart.
+     - Interface, sections 3 and 4 (open: to be written with the
+       revision's testbench)
+   * - DT-12
+     - Under a CLOSE of a group that has not released, a flagged leg that
+       fires before its cancel gives the group's child order, not an
+       OCO_CANCELLED as "in the same way" suggested.
+     - Low
+     - Stated in section 12.3.
+     - double-trigger tests (not yet written)
+   * - DT-13
+     - The latency figure's update only arms a flagged trigger.
+     - Low
+     - The figure is taken on the firing print.
+     - latency (base run)
+   * - DT-14
+     - The revision's area row used the plan's first outline.
+     - Low
+     - Recomputed for the final outline: about 52%.
+     - Floorplan check of the revision (not yet run)
+   * - DT-15
+     - A print in the next cycle fires the armed slot only if it crosses.
+     - Low
+     - Reworded in section 12.2.
+     - double-trigger tests (not yet written)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

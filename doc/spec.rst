@@ -96,7 +96,7 @@ Bits        Name         Description
 [118]       side         0 buy, 1 sell
 [119]       type         0 stop, 1 stop-limit
 [125:120]   row          Row (local instrument)
-[126]       flag         Double-trigger flag (0 in the base revision)
+[126]       flag         Double-trigger flag, as placed
 [127]       --           Unused, 0
 ==========  ===========  =================================================
 
@@ -179,7 +179,9 @@ price. A side whose reference is absent fires nothing, so a withdrawn bid
 can never fire the sell stops. Because rows are sorted, the crossed slots
 form a prefix of each row, and compaction shifts the row down by their
 count. A placement never fires on its own. The next update of its instrument
-does.
+does. Flagged triggers of the double-trigger revision follow section 12.1
+instead, and in a row that holds them the fired slots need not form a
+prefix.
 
 3.3  Index queue
 ----------------
@@ -658,13 +660,14 @@ Partition                   SRAM area   Cell area   Outline       Utilization
 ==========================  ==========  ==========  ============  ===========
 stb_shard                   5,921 um2   3,050 um2   110 x 110 um  49.4%
 stb_link                    2,809 um2   2,500 um2   110 x 71 um   50.0%
-stb_shard, double-trigger   5,921 um2   3,294 um2   110 x 110 um  53.3%
+stb_shard, double-trigger   5,921 um2   4,525 um2   120.96 um sq  52%
 ==========================  ==========  ==========  ============  ===========
 
 A shard of 12,100 um2 leaves 6,179 um2 for its cells, and the link of
 7,810 um2 leaves 5,001 um2. The double-trigger revision adds about 8% of
-logic, mostly in the shards, which takes the shard to about 54% in the same
-outline.
+logic, mostly in the shards. In the final outline of 120.96 um square the
+shard's 4,190 um2 of cells at 48.1% grow to about 4,525 um2, or about 52%,
+and the shard's utilization is reported again when the revision is placed.
 
 The first synthesis came out larger than the estimates, so the outlines
 were drawn from the synthesized cell area with the scan flops swapped in,
@@ -863,7 +866,8 @@ trigger_latency_cycles  Cycles from the md transfer of an update that  <= 18
                         crosses exactly one trigger, with no other
                         traffic, to the first cycle of ord_valid with
                         its child order. The figure is the maximum
-                        over one trigger in each shard
+                        over one trigger in each shard. For a
+                        flagged trigger it is the firing print
 ======================  =============================================  =======
 
 A shard accepts one update per cycle less one cycle for each row
@@ -1027,16 +1031,131 @@ every partition's chains come out to top ports.
 The base revision ships without the option, which awaits compliance
 approval. The double-trigger revision is a patch on the frozen RTL and
 testbench. A placement with flag = 1 makes a flagged trigger. A flagged
-trigger arms on the first last-trade print that crosses it, and fires only
-if the next last-trade print of its instrument also crosses. If that print
-does not cross, the trigger disarms and waits for a new crossing print.
-Top-of-book updates and last-trade updates without a trade price neither arm
-nor fire a flagged trigger. Unflagged triggers behave as in the base.
+trigger arms on the first last-trade print of its instrument that crosses
+it, and fires only if the next last-trade print of its instrument also
+crosses. If that print does not cross, the trigger disarms and waits for a
+new crossing print. Unflagged triggers behave as in the base.
 
-The option uses the slot's flag and armed bits and the store entry's flag
-bit. Crossed slots are no longer a prefix of the row, so the prefix
-compaction is replaced by a general one, which deepens the one-cycle row
-loop. That is why the base keeps 150 ps of slack on the loop. The revision
-adds about 8% of logic, mostly in the shards, and keeps the outlines, pins
-and SRAMs. Each changed level is rebuilt from the base's floorplan
-database, and its sign-off holds pins and outline frozen against the base.
+12.1  Arm and fire
+------------------
+
+A print is a last-trade update whose trade price is present. Its trade
+price is the reference of both sides, so a print at price P crosses the buy
+slots with a stop at or below P and the sell slots with a stop at or above
+P, as in section 3.2. A top-of-book update, or a last-trade update without
+a trade price, is not a print. The effect of one update on a flagged slot
+is given in the following table.
+
+=====================================  ==============  ===================
+Update                                 armed = 0       armed = 1
+=====================================  ==============  ===================
+Print that crosses the slot            Set armed       Fire
+Print that does not cross the slot     None            Clear armed
+Top of book, or no trade price         None            None
+=====================================  ==============  ===================
+
+A print never arms and fires the same slot. The next print is the next
+print of the same instrument applied to the row, in acceptance order.
+Updates of other instruments, including the same row number in another
+shard, and top-of-book updates of the same instrument leave the armed bit
+as it is.
+
+One print can arm some flagged slots, fire or disarm others, and fire
+unflagged slots, in both rows of its instrument at once. All of these
+changes are made in one compare, each changed row is written back once, and
+the fired slots of both rows, if any, form the update's one batch.
+
+12.2  Row, index queue and order
+--------------------------------
+
+Slots stay in stop-price order whatever their armed state. Compaction
+removes the fired slots and packs the kept ones from slot 0 in their
+previous order, so the stop-price order and the order among equal stops
+hold. Vacated slots are written as 0. Insertion, removal and compaction
+move whole 32-bit slots, flag and armed included. A new slot takes its flag
+from the placement, with armed at 0. The store entry's flag bit is written
+at placement, and no port carries it.
+
+An update changes the row when it fires a slot or changes an armed bit.
+Such a row is written back and forwarded like any other changed row
+(section 3.1). A print that only arms or disarms must therefore be written
+back. Forwarding alone would serve a print in the next cycle and hide the
+loss until a later print reads the SRAM row.
+
+When the next print of the instrument issues in the cycle after the arming
+print, it takes the new row, armed bits included, from the compare stage,
+and fires the slot if it crosses, and otherwise clears its armed bit. A print that issues later takes the row waiting for
+write-back or the SRAM row, and so does a print that comes after updates of
+other instruments.
+
+The batch of an update writes into the queue only the store indices of its
+fired slots, packed buy row first and lowest slot first, as in the base, so
+the reservation of section 3.3 gives back exactly what was not fired and a
+position outside the fire mask costs no read cycle. Only fired slots are in
+the mask. An armed or disarmed slot is
+never read from the queue and does not count as a decided fire for the
+cancel-done hold of section 3.4, because a count with no fire behind it
+would hold every later not-found answer of the shard, and every CLOSE that
+waits for one. The queue is read lowest slot first, buy row before sell
+row, and the ordering stage sorts the fires of one update by placement
+sequence, so fires leave in ascending sequence whatever their positions in
+the rows. The reservation of ``2 x SLOTS`` entries per update and the limit
+of SLOTS fires per side are unchanged.
+
+12.3  Commands, OCO legs and reset
+----------------------------------
+
+A placement is inserted among armed slots by stop price, behind slots of
+equal stop, and the slots that it passes keep their armed bits. Armed slots
+are occupied, so a row of SLOTS triggers rejects a placement with ROW_FULL
+whatever their state. A new flagged trigger is never armed at placement,
+even if the last print crossed its stop. It arms on the first crossing
+print applied after it.
+
+A client cancel or a link cancel removes a flagged trigger whether or not
+it is armed, with the checks and answers of section 3.4, and the armed
+state goes with it. A client cancel of a flagged OCO leg sends DISARM as in
+the base, armed or not. Between a cancel and the print that would fire an
+armed trigger the order is free, as between any command and update, and the
+answer tells which came first.
+
+The armed state belongs to the slot. Arming and disarming send nothing to
+the link, and the ARM and DISARM control messages keep their OCO meaning. A
+flagged OCO leg releases its group only when it fires. When the other leg
+releases the group first, the link cancels the flagged leg like any record,
+armed or not, and the leg gets OCO_CANCELLED. If a print fires the leg at a
+compare before that cancel's compare, even while the cancel waits in the
+shard's queue, the fire is suppressed with OCO_CANCELLED and the cancel
+answers not found after the fire. Under a CLOSE of a group that has not
+released, the first fire before the cancel's compare gives the group's one
+child order instead, as section 5.3 gives for any leg. A flagged leg therefore gets at most one OCO_CANCELLED, as any leg
+does.
+
+A core reset loses flagged triggers with the rest of the book, and the
+sweep clears every slot, armed bits included. No print after the reset can
+fire a trigger that was armed before it.
+
+The armed state reaches no functional port and no register, and the
+revision adds none. Only a scan shift can read it. The child order of a
+flagged trigger has the base format, and the counters count it as any fire.
+
+12.4  Build
+-----------
+
+The compare needs the update's kind bit (Guiyang-STB interface, section
+10), which the base shard does not keep. The prefix compaction of section
+3.2 is replaced by the general one, which deepens the one-cycle row loop.
+That is why the base keeps 150 ps of slack on the loop. A print that only
+arms or disarms now costs a write-back, which the three free cycles in four
+of section 10.3 absorb while updates are spread over the shards. Prints of
+one instrument that arm or disarm at every print hold its shard to one
+update in two cycles. The revision adds about 8% of logic, mostly in the
+shards, and keeps the outlines, pins, SRAMs and SLOTS. Each changed level
+is rebuilt from the base's floorplan database, and its sign-off holds pins
+and outline frozen against the base.
+
+The revision's testbench adds a run for the rules of this section, with
+back-to-back prints of one instrument, prints separated by updates of
+other instruments and by top-of-book updates, prints that arm and fire in
+one row, cancels and CLOSEs of armed legs, full rows of armed slots and a
+core reset with armed slots.
