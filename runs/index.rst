@@ -50,6 +50,7 @@ T9   stb_top    sign-off    +147.2    0         +0.07  2,002     --      3,096  
 R12  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
 L10  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
 T10d stb_top    route       +48.9     --        +4.2   1,991     65      --          3c24fcf
+T10f stb_top    route       +44.5     --        +4.2   1,962     26      --          3c24fcf
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -124,8 +125,9 @@ failed only the record of its old cell area (4,472.7 against 4,577.8 um2),
 which was then renewed with the placement and size checks alone (mutants
 93.3% and 85%, coverage 100%, power 42.0 mW, IR drop 0.196%). T10a to T10e
 are the top's routes on that RTL, none of which closes (record
-t10_top_closure); T10d is the best, and its slack and hold are those of
-global route. B4 is the design and bench check of every level on commit
+t10_top_closure); T10d is the best with the committed flow and T10f, at a
+placement density of 0.60, the best of all, and their slack and hold are
+those of global route. B4 is the design and bench check of every level on commit
 3c24fcf: every run passes, the new close tests included. M3 and M4 are the
 top's mutant and coverage runs with the tests for the survivors of M2
 (record m1_mutants), M4 on commit 3c24fcf: 86.7% of the draw over all

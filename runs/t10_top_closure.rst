@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. t10_top_closure.rst    Runs T10a to T10g, the top on the closure RTL
+.. t10_top_closure.rst    Runs T10a to T10f, the top on the closure RTL
 .. ===========================================================================
 
 ==========================================
@@ -50,10 +50,20 @@ T10b   As T10a, placement density 0.45             1,404     43          did not
 T10c   Hold from the registered head, 0.55         2,000     711         1,739 (round 1)
 T10d   Answers at the block's output, 16 groups    1,991     65          2,484 (round 3)
 T10e   As T10d, placement density 0.50             2,676     17 to 726   stopped
+T10f   As T10d, placement density 0.60             1,962     26          not run
 =====  ==========================================  ========  ==========  ==============
 
 Overflow is the first global route's total, before repair. T10a stopped
 there until the flow let global routing go on with overflow.
+
+A second detailed route on T10f's routed layout, keeping its wires, went
+no lower than 22 violations and rose to over 700 on each new start. The
+violations that stay are shorts on M3, M5 and M7 along the lower edge of
+u_shard0 and u_shard1 (y = 138.0 to 138.5 um) between x = 127 and 139 um,
+where the vertical channel's wires turn into the horizontal one, and a few
+beside the south-east corner of u_shard1. T10a to T10f used the
+committed flow; T10b, T10e and T10f differ from it in the placement
+density alone.
 
 T9, on the base RTL and the same flow, routed with no violation. The
 detailed router's count in T10d went 7,780, 4,061, 2,412, 1,731, 1,050,

@@ -34,8 +34,8 @@ The partitions are signed off on the closure RTL: the shard in run R12 and
 the link in run L10 (SIGNOFF PASS; the shard's only failure was its record
 of the old cell area, which was then renewed). **The top is not signed off
 on the closure RTL.** Its detailed routing does not close in the junction
-of the channels west of `u_link` (65 violations left in the best run,
-T10d), so there is no top layout, top sign-off, flat timing or clean-clone
+of the channels west of `u_link` (26 violations left in the best run,
+T10f, and 65 with the committed placement density in T10d), so there is no top layout, top sign-off, flat timing or clean-clone
 run of `make signoff` on this RTL, and RTL freeze is not declared again.
 The top's own record (`runs/t10_top_closure.rst`) gives the runs and the
 causes found so far. The base revision's top signed off in run T8 on the
