@@ -30,17 +30,19 @@ wrapper of kept cells, and the top's hold repair no longer pads ends that
 meet hold. These changes are in the RTL at commit 3c24fcf, and every bench
 run passes on it at all three levels.
 
-The partitions are signed off on the closure RTL: the shard in run R12 and
-the link in run L10 (SIGNOFF PASS; the shard's only failure was its record
-of the old cell area, which was then renewed). **The top is not signed off
-on the closure RTL.** Its detailed routing does not close in the junction
+The link gives SIGNOFF PASS on the closure RTL (run L10). The shard's
+whole run R12 passed every check but the record of its old cell area,
+which was then renewed; no whole run has been made since, so the shard is
+not yet signed off on this RTL. **The top is not signed off on the closure
+RTL.** Its detailed routing does not close in the junction
 of the channels west of `u_link` (26 violations left in the best run,
 T10f, and 65 with the committed placement density in T10d), so there is no top layout, top sign-off, flat timing or clean-clone
 run of `make signoff` on this RTL, and RTL freeze is not declared again.
 The top's own record (`runs/t10_top_closure.rst`) gives the runs and the
 causes found so far. The base revision's top signed off in run T8 on the
-RTL before these changes (commit 95e80fa). The double-trigger revision is
-not built.
+RTL before these changes (commit 95e80fa). The double-trigger option is
+settled and reviewed in the specification (section 12), and the revision
+is not built.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
