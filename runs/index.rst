@@ -49,6 +49,7 @@ F1   all        flat        +103.4    0         +4.0   --        --      --     
 T9   stb_top    sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
 R12  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
 L10  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
+R13  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
 T10d stb_top    route       +48.9     --        +4.2   1,991     65      --          3c24fcf
 T10f stb_top    route       +44.5     --        +4.2   1,962     26      --          3c24fcf
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
@@ -123,7 +124,9 @@ PASS with all 29 checks (mutants 86.7% and 95%, coverage 96.3% of lines and
 94.3% of branches, power 35.0 mW, IR drop 0.200%). R12 passed 28 checks and
 failed only the record of its old cell area (4,472.7 against 4,577.8 um2),
 which was then renewed with the placement and size checks alone (mutants
-93.3% and 85%, coverage 100%, power 42.0 mW, IR drop 0.196%). T10a to T10e
+93.3% and 85%, coverage 100%, power 42.0 mW, IR drop 0.196%). R13 is the
+shard's whole run after the renewal, with the testbench and top RTL of
+commit 3c24fcf: SIGNOFF PASS with all 29 checks (mutants 96.7% and 85%). T10a to T10e
 are the top's routes on that RTL, none of which closes (record
 t10_top_closure); T10d is the best with the committed flow and T10f, at a
 placement density of 0.60, the best of all, and their slack and hold are

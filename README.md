@@ -30,11 +30,10 @@ wrapper of kept cells, and the top's hold repair no longer pads ends that
 meet hold. These changes are in the RTL at commit 3c24fcf, and every bench
 run passes on it at all three levels.
 
-The link gives SIGNOFF PASS on the closure RTL (run L10). The shard's
-whole run R12 passed every check but the record of its old cell area,
-which was then renewed; no whole run has been made since, so the shard is
-not yet signed off on this RTL. **The top is not signed off on the closure
-RTL.** Its detailed routing does not close in the junction
+The partitions are signed off on the closure RTL: the link in run L10 and
+the shard in run R13, both SIGNOFF PASS. (The shard's first run, R12,
+failed only the record of its old cell area, which was then renewed.)
+**The top is not signed off on the closure RTL.** Its detailed routing does not close in the junction
 of the channels west of `u_link` (26 violations left in the best run,
 T10f, and 65 with the committed placement density in T10d), so there is no top layout, top sign-off, flat timing or clean-clone
 run of `make signoff` on this RTL, and RTL freeze is not declared again.
@@ -56,23 +55,23 @@ closure changes, and are marked so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6 (extracted); top +153.6 and flat +103.4 before the closure | R12, L10, T8, F1 |
-| Hold at FF | >= 0 ps | shard +5.6, link +4.9; top +6.9 and flat +4.0 before the closure | R12, L10, T8, F1 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6 (extracted); top +153.6 and flat +103.4 before the closure | R13, L10, T8, F1 |
+| Hold at FF | >= 0 ps | shard +5.6, link +4.9; top +6.9 and flat +4.0 before the closure | R13, L10, T8, F1 |
 | Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
 | Updates per 1,000 cycles | >= 1,000 | 1,000 | B4 |
 | Child orders per 1,000 cycles | >= 1,000 | 1,000 | B4 |
 | Update-to-child-order latency | <= 18 cycles | 15 cycles, every shard | B4 |
 | OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client, and the old CLOSE fails the message model | B4, K2 |
-| Partition utilization (cells over area less SRAMs) | 50% | shard 48.6% placed; link 52.7% placed | R12, L10 |
+| Partition utilization (cells over area less SRAMs) | 50% | shard 48.6% placed; link 52.7% placed | R13, L10 |
 | Channels between partitions | <= 12 um | 11.664 and 10.8 um | T8 |
-| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | R12, L10 |
-| Power on the workload at TT | reported | shard 42.0 mW, link 35.0 mW; whole chip 209.0 mW before the closure | R12, L10, T8 |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top 1.159% before the closure | R12, L10, T8 |
-| DRC and LVS | clean | clean at the partitions; the top does not route clean on the closure RTL | R12, L10, T10d |
-| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all (run T8) | R12, L10, T8 |
-| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,185 after synthesis | R12, L10, T10d |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R12, L10, M4 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 93.3% / 85%, link 86.7% / 95%, top 86.7% / 85% | R12, L10, M4 |
+| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | R13, L10 |
+| Power on the workload at TT | reported | shard 42.0 mW, link 35.0 mW; whole chip 209.0 mW before the closure | R13, L10, T8 |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top 1.159% before the closure | R13, L10, T8 |
+| DRC and LVS | clean | clean at the partitions; the top does not route clean on the closure RTL | R13, L10, T10d |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all (run T8) | R13, L10, T8 |
+| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,185 after synthesis | R13, L10, T10d |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R13, L10, M4 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 86.7% / 95%, top 86.7% / 85% | R13, L10, M4 |
 | Top hold-delay cells | a few hundred | 1,272, from 5,477, on T8's layout with the base RTL | T9 |
 
 Weaknesses found and listed:
