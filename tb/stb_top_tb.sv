@@ -3030,6 +3030,201 @@ module stb_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Closing groups held back
+    // ------------------------------------------------------------------------
+
+    localparam int  HELD_GROUP_FIRST    = 720;
+    localparam int  HELD_GROUPS         = 18;       // more than the top's sixteen closing groups
+    localparam int  HELD_WINDOW         = 300;
+    localparam int  DONE_GROUP_FIRST    = 750;
+    localparam int  DONE_ROUNDS         = 5;
+    localparam int  BACKED_GROUP_FIRST  = 860;
+    localparam int  BACKED_GROUPS       = 16;
+
+    longint         final_edge[int];
+
+    always @(posedge clk) begin : final_monitor
+        if (rsp_valid === 1'b1 && rsp_ready === 1'b1 && core_state == CORE_LIVE &&
+            rsp_code(rsp_data) != RSP_OCO && !final_edge.exists(rsp_handle(rsp_data)))
+            final_edge[rsp_handle(rsp_data)] = cycle;
+    end
+
+    // Buy stops under LEG_STOP, placed ahead of a leg on the same instrument,
+    // so that one crossing fires them before the leg.
+    task automatic place_fillers(int instr, int count);
+        int handles[$];
+        wait_settled(instr);
+        for (int k = 0; k < count; k++)
+            handles.push_back(place(instr, 0, 0, LEG_STOP - 1 - k));
+        foreach (handles[k])
+            expect_final(handles[k], RSP_ACCEPTED);
+    endtask
+
+    function automatic void expect_after(int handle, int close_handle, string what);
+        if (!final_edge.exists(handle) || !final_edge.exists(close_handle))
+            fail($sformatf("close: %s: no answer to handle %0d or CLOSE %0d", what, handle, close_handle));
+        else if (final_edge[handle] <= final_edge[close_handle])
+            fail($sformatf("close: %s: handle %0d answered at cycle %0d, before GROUP_CLOSED at %0d",
+                           what, handle, final_edge[handle], final_edge[close_handle]));
+    endfunction
+
+    // CLOSEs of groups whose legs rest in shard 0 while ord_ready holds the
+    // fires of that shard, so that none of them can finish for a while.
+    // An OCO placement to each group, last group first, waits for the
+    // group's GROUP_CLOSED, and so does the placement behind the first.
+    task automatic close_many_held();
+        int legs[HELD_GROUPS], closes[HELD_GROUPS], next_legs[HELD_GROUPS];
+        int rows[3], next_rows[3];
+        int plain;
+        int fill_instr = fresh_instr(0);
+        int plain_instr = fresh_instr(2);
+        for (int k = 0; k < 3; k++) begin
+            rows[k]      = fresh_instr(0);
+            next_rows[k] = fresh_instr(k + 1);
+        end
+
+        place_fillers(fill_instr, SLOTS);
+        for (int k = 0; k < HELD_GROUPS; k++)
+            legs[k] = place(rows[k % 3], 0, urange(0, 1), LEG_STOP, 1, HELD_GROUP_FIRST + k, 0);
+        foreach (legs[k])
+            expect_final(legs[k], RSP_ACCEPTED);
+
+        ord_mode = 1;
+        md_now(crossing(fill_instr));
+        wait_cycles(30);
+        foreach (closes[k])
+            closes[k] = send_close(HELD_GROUP_FIRST + k);
+        for (int k = HELD_GROUPS - 1; k >= 0; k--) begin
+            next_legs[k] = place(next_rows[k % 3], 0, urange(0, 1), LEG_STOP, 1, HELD_GROUP_FIRST + k, 1);
+            if (k == HELD_GROUPS - 1)
+                plain = place(plain_instr, 0, 0, 900000);
+        end
+        wait_cycles(HELD_WINDOW);
+        ord_mode    = 2;
+        ord_percent = 50;
+        foreach (closes[k])
+            expect_final(closes[k], RSP_CLOSED);
+        ord_mode = 0;
+        wait_quiet(CLOSE_WAIT);
+
+        // held placements answered after their GROUP_CLOSED, into the next lifetime
+        expect_after(plain, closes[HELD_GROUPS - 1], "placement behind a held OCO placement");
+        foreach (closes[k]) begin
+            string what = $sformatf("OCO placement to closing group %0d", HELD_GROUP_FIRST + k);
+            expect_lifetime('{legs[k]}, closes[k], what, 0);
+            expect_after(next_legs[k], closes[k], what);
+            if (suppressed(next_legs[k]) || released(next_legs[k]))
+                fail($sformatf("close: %s: the new leg must rest in the next lifetime", what));
+        end
+
+        // the next lifetimes closed with their legs resting, rsp_ready at random
+        rsp_mode    = 2;
+        rsp_percent = 30;
+        foreach (closes[k])
+            closes[k] = send_close(HELD_GROUP_FIRST + k);
+        foreach (closes[k])
+            expect_final(closes[k], RSP_CLOSED);
+        rsp_mode = 0;
+        wait_quiet(CLOSE_WAIT);
+        foreach (closes[k])
+            expect_lifetime('{next_legs[k]}, closes[k], $sformatf("second CLOSE of group %0d", HELD_GROUP_FIRST + k), 0);
+        cancel_expect(plain, plain_instr, 0, RSP_CANCELLED);
+    endtask
+
+    // In every shard a leg fires behind four fillers while ord_ready is 0,
+    // and its group is closed while the fires wait. The cancel of the fired
+    // leg finds nothing, and its answer must wait for the leg's fire, which
+    // releases the closing lifetime. The next lifetime starts clean. A
+    // round without the next lifetime shifts the answers of the following
+    // rounds by one place in the link's queues.
+    //
+    // Four fillers keep every leg out of the child orders that the link can
+    // decide while ord_ready is 0. ord_ready then stays at 1, because the
+    // model allows only three child orders between a GROUP_CLOSED and the
+    // child order of its lifetime.
+    task automatic close_done_held();
+        int fill_instr[4], next_instr[4];
+        for (int s = 0; s < 4; s++) begin
+            fill_instr[s] = fresh_instr(s);
+            next_instr[s] = fresh_instr((s + 1) % 4);
+        end
+        for (int round = 0; round < DONE_ROUNDS; round++) begin
+            int a[4], c[4], h[4];
+            for (int s = 0; s < 4; s++) begin
+                place_fillers(fill_instr[s], 4);
+                buy_leg(a[s], fill_instr[s], DONE_GROUP_FIRST + s, 0);
+            end
+            ord_mode = 1;
+            for (int s = 0; s < 4; s++)
+                push_md(crossing(fill_instr[s]));
+            wait_cycles(40);
+            for (int s = 0; s < 4; s++)
+                h[s] = send_close(DONE_GROUP_FIRST + s);
+            wait_cycles(120);
+            ord_mode = 0;
+            for (int s = 0; s < 4; s++)
+                expect_final(h[s], RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            for (int s = 0; s < 4; s++) begin
+                string what = $sformatf("round %0d, leg fired in shard %0d before the CLOSE", round, s);
+                if (!released(a[s]))
+                    fail($sformatf("close: %s: the fire must give its child order", what));
+                expect_lifetime('{a[s]}, h[s], what);
+            end
+            if (round % 2 == 1)
+                continue;
+
+            for (int s = 0; s < 4; s++)
+                buy_leg(c[s], next_instr[s], DONE_GROUP_FIRST + s, 1);
+            wait_quiet(CLOSE_WAIT);
+            for (int s = 0; s < 4; s++)
+                send_update(crossing(next_instr[s]));
+            wait_quiet(CLOSE_WAIT);
+            for (int s = 0; s < 4; s++) begin
+                if (!released(c[s]) || suppressed(c[s]))
+                    fail($sformatf("close: round %0d: the next lifetime of group %0d must release its leg",
+                                   round, DONE_GROUP_FIRST + s));
+                close_expect(DONE_GROUP_FIRST + s, next_instr[s], next_instr[s]);
+            end
+        end
+    endtask
+
+    // CLOSEs of groups whose legs rest in shards 1 and 3, between CLOSEs of
+    // free groups, all sent with rsp_ready at 0. The legs' OCO_CANCELLED
+    // responses take the room of the east merge, so that the link's
+    // GROUP_CLOSED responses back up while CLOSEs keep arriving. rsp_ready
+    // then returns a few cycles at a time.
+    task automatic close_rsp_held();
+        int legs[$], closes[$], rows[6];
+        for (int k = 0; k < 6; k++)
+            rows[k] = fresh_instr(k % 2 == 0 ? 1 : 3);
+        for (int k = 0; k < BACKED_GROUPS; k++) begin
+            legs.push_back(place(rows[(k % 3) * 2], 0, urange(0, 1), LEG_STOP, 1, BACKED_GROUP_FIRST + k, 0));
+            legs.push_back(place(rows[(k % 3) * 2 + 1], 0, urange(0, 1), LEG_STOP, 1, BACKED_GROUP_FIRST + k, 1));
+        end
+        foreach (legs[k])
+            expect_final(legs[k], RSP_ACCEPTED);
+
+        rsp_mode = 1;
+        for (int k = 0; k < BACKED_GROUPS; k++) begin
+            closes.push_back(send_close(BACKED_GROUP_FIRST + k));
+            closes.push_back(send_close(BACKED_GROUP_FIRST + BACKED_GROUPS + 2 * k));
+            closes.push_back(send_close(BACKED_GROUP_FIRST + BACKED_GROUPS + 2 * k + 1));
+        end
+        wait_cycles(300);
+        rsp_mode    = 2;
+        rsp_percent = 10;
+        wait_cycles(600);
+        rsp_mode = 0;
+        foreach (closes[k])
+            expect_final(closes[k], RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        for (int k = 0; k < BACKED_GROUPS; k++)
+            expect_lifetime('{legs[2 * k], legs[2 * k + 1]}, closes[3 * k],
+                            $sformatf("CLOSE of group %0d with rsp_ready held", BACKED_GROUP_FIRST + k), 0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Free client: OCO placements, cancels and CLOSEs at any time
     // ------------------------------------------------------------------------
 
@@ -3132,6 +3327,9 @@ module stb_top_tb;
         if (case_on(8)) leg_replaced_elsewhere();
         if (case_on(9)) close_ord_held();
         if (case_on(10)) close_free_client(6000);
+        if (case_on(11)) close_many_held();
+        if (case_on(12)) close_done_held();
+        if (case_on(13)) close_rsp_held();
     endtask
 
     // ------------------------------------------------------------------------
