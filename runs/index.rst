@@ -134,7 +134,9 @@ those of global route. B4 is the design and bench check of every level on commit
 3c24fcf: every run passes, the new close tests included. M3 and M4 are the
 top's mutant and coverage runs with the tests for the survivors of M2
 (record m1_mutants), M4 on commit 3c24fcf: 86.7% of the draw over all
-modules and 85% of the control draw, with 100% of lines and branches. K2 is
+modules and 85% of the control draw, with 100% of lines and branches. M5
+is the same draw on the testbench of commit 05f8c2f, whose close tests
+answer three of M4's survivors: 96.7% and 85%, with 100% coverage. K2 is
 ``make model`` on the models of commit bc63f20 with the admission model's
 serialized ARM rule: both models pass and all nine broken variants fail as
 expected (specification, section 11).

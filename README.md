@@ -70,18 +70,21 @@ closure changes, and are marked so.
 | DRC and LVS | clean | clean at the partitions; the top does not route clean on the closure RTL | R13, L10, T10d |
 | Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all (run T8) | R13, L10, T8 |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,185 after synthesis | R13, L10, T10d |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R13, L10, M4 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 86.7% / 95%, top 86.7% / 85% | R13, L10, M4 |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R13, L10, M5 |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 86.7% / 95%, top 96.7% / 85% | R13, L10, M5 |
 | Top hold-delay cells | a few hundred | 1,272, from 5,477, on T8's layout with the base RTL | T9 |
 
 Weaknesses found and listed:
 
 - The top does not route clean on the closure RTL (run T10d).
 - Hold slack is thin: +4.9 ps in the link and +5.6 ps in the shard.
-- Mutant survivors of the top's draw: the cancel scan's reset (changes no
-  port), the router's free-entry pick of its closing table, a constant of
-  the link's finish test and one pointer compare of the link's cancel-done
-  queue. Each still needs a better test.
+- The cancel scan's reset still survives the top's mutant draw (it changes
+  no port), as do three mutants of the control draw in the shard's
+  write-back and store and the link's scan.
+- The testbench's reference model allows a lifetime's child order to leave
+  at most three child orders after its GROUP_CLOSED, a bound that the
+  documents do not give. The link can hold four decided child orders, so
+  the bound is one short; the close tests stay inside it.
 - With test_mode at 1 the reset synchronizers' outputs and the bypass's
   functional input are not tested by scan.
 - One client's duplicate OCO legs can fill the link's replay register and,
