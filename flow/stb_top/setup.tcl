@@ -22,15 +22,21 @@ foreach partition {stb_shard stb_link} {
 
 # The L of the plan, drawn around the partitions as synthesized: shards of
 # 120.96 um square and a link of 120.96 x 112.32 um in three columns. Every
-# corner lies on a multiple of 0.432 um in x and 2.16 um in y, the common
-# grid of sites, rows and the M4 and M5 tracks, so mirrored partitions keep
-# their pins on tracks. That makes the channels 11.664 um wide between
-# columns and 10.8 um high between rows, with 6.048 and 6.48 um to the die
-# edge. The notch takes a third of the width and of the height at the
-# northeast corner. The link, lower than a shard, stands with its top edge
-# level with the shards', so that one channel runs straight across the die
-# from the west edge to the ingress region, and a region of the top's own
-# lies under the link.
+# corner lies on a multiple of 0.432 um in x, the common grid of sites and
+# M5 tracks, and on a multiple of 1.08 um in y that keeps rows and, for the
+# orientation drawn, the M4 tracks, so that each partition's pins are on the
+# top's tracks. The channels are 11.664 um wide between columns and 11.88 um
+# high between rows, within the plan's 12 um, with 6.048 um to the west
+# edge, 6.48 um to the south and 5.4 um to the north. The upper row stands
+# 1.08 um higher than the 2.16 um grid gave: with a 10.8 um channel the
+# closure RTL's wires through the junction west of u_link overflowed global
+# routing by 1,980 tracks and detailed routing did not close (runs T10d,
+# T10f); at 11.88 um it routed with no violation (run T11a). The notch
+# takes a third of the width and of the height at the northeast corner.
+# The link, lower than a shard, stands with its top edge level with the
+# shards', so that one channel runs straight across the die from the west
+# edge to the ingress region, and a region of the top's own lies under the
+# link.
 set die_width  398.304
 set die_height 265.680
 set notch_x    265.536
@@ -52,8 +58,8 @@ set partition_places {
     u_shard2  R0    6.048    6.480
     u_link    R0  138.672   15.120
     u_shard3  MY  271.296    6.480
-    u_shard0  MX    6.048  138.240
-    u_shard1  MX  138.672  138.240
+    u_shard0  MX    6.048  139.320
+    u_shard1  MX  138.672  139.320
 }
 
 # The top's own logic lies only in the channels, the margins, the region
@@ -73,15 +79,15 @@ set tap_distance  25
 # between the west and the east partitions pass here, and cells would take
 # the M2 tracks and split the buses into repeater branches.
 set neck_boxes {
-     70.000  127.440  127.008  138.240
-    127.008  127.440  138.672  138.240
+     70.000  127.440  127.008  139.320
+    127.008  127.440  138.672  139.320
 }
 
 # Placement blockage over the east half of the channel above u_link. The
 # shared buses pass there, and the response merge east of the link would
 # otherwise fill it with its queues.
 set blocked_boxes {
-    200.000  127.440  259.632  138.240
+    200.000  127.440  259.632  139.320
 }
 
 # Regions for registers that belong beside one partition. The queue of
