@@ -697,14 +697,17 @@ Object            Orientation  Lower-left corner
 u_shard2          R0           (6.048, 6.480)
 u_link            R0           (138.672, 15.120)
 u_shard3          MY           (271.320, 6.480)
-u_shard0          MX           (6.048, 138.264)
-u_shard1          MX           (138.672, 138.264)
+u_shard0          MX           (6.048, 139.320)
+u_shard1          MX           (138.672, 139.320)
 ================  ===========  ==============================================
 
-Mirrored partitions are placed on the tracks, which moves u_shard3 and the
-two upper shards by 0.024 um from the drawn grid. The channels are 11.664 um
-between columns and 10.8 um between rows, and the die edge keeps 6.048 to
-6.48 um. The link, lower than a shard, stands with its top edge level with
+Mirrored partitions are placed on the tracks, which moves u_shard3 by
+0.024 um from the drawn grid. The channels are 11.664 um between columns
+and 11.88 um between rows, and the die edge keeps 5.4 to 6.48 um. The row
+channel was 10.8 um until the OCO closure RTL, whose wires through the
+junction west of u_link did not route in it (runs T10d and T10f). Raised by
+1.08 um, which keeps rows and the upper shards' pins on the top's tracks,
+it routed with no violation (run T11a). The link, lower than a shard, stands with its top edge level with
 the shards' (y 127.44), so that one channel runs straight from the west edge
 to the ingress region between u_shard3 and the notch, and a region of
 8.64 um under the link holds the top's logic by the child-order pins.

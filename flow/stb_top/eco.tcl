@@ -124,7 +124,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_nets] > 0} {
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 5
     }
-    repair_timing -hold -hold_margin 3
+
+    # Hold to a margin just under zero, as at the clock and global route
+    # stages. With a positive margin the repair also pads ends that already
+    # meet it: 3 ps added 1,323 cells for one end 0.04 ps short (run T12).
+    repair_timing -hold -hold_margin -0.01
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/final/drc.rpt -bottom_routing_layer $min_layer \

@@ -99,13 +99,15 @@ set held_registers {
 
 # Pins on straight edges: commands and responses west, beside u_shard0, so
 # that the router and merge stand clear of the channel between u_shard2 and
-# u_shard0; child orders south under u_link; AHB, clocks and resets south
-# under u_shard2; test north.
+# u_shard0; child orders south under u_link; AHB, clocks, resets and
+# test_mode south under u_shard2, since test_mode drives only the reset
+# bypasses beside rst_n and hresetn; scan north. From the north edge its
+# one wire ran 260 um down the die, 442 ps of slew at SS (run T12).
 set pin_groups {
     left:150-250   {cmd_* rsp_*}
     bottom:140-258 {ord_*}
-    bottom:8-126   {clk rst_n hclk hresetn h*}
-    top:8-258      {scan_en test_mode scan_in* scan_out*}
+    bottom:8-126   {clk rst_n hclk hresetn h* test_mode}
+    top:8-258      {scan_en scan_in* scan_out*}
 }
 
 # Market updates on the two inner edges of the notch, from its corner out
