@@ -99,6 +99,51 @@ proc trim_obstructions {lef} {
     puts "trim_obstructions: $added shapes cross the outline"
 }
 
+# The abstract blocks only the level's own routing layers, so that the level
+# above can route over it, and only inside the outline, so that the top's
+# notch stays free for the market-data decoder. Each obstruction that spans
+# the whole bounding box becomes the outline's polygon.
+proc shape_obstructions {lef outline top_layer} {
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set bounds [format "%.3f %.3f %.3f %.3f" 0 0 \
+        [tcl::mathfunc::max {*}[lmap {x y} $outline {set x}]] [tcl::mathfunc::max {*}[lmap {x y} $outline {set y}]]]
+    set polygon [join [lmap value $outline {format %.3f $value}] " "]
+    set result {}
+    set in_obstruction 0
+    set dropped 0
+    set skip 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip 0
+        } elseif {$in_obstruction && [regexp {LAYER\s+(\S+)} $line -> layer]} {
+            set tech_layer [$tech findLayer $layer]
+            set skip [expr {$tech_layer ne "NULL" && [$tech_layer getRoutingLevel] > $top_level}]
+            if {$skip} {
+                incr dropped
+                continue
+            }
+        } elseif {$in_obstruction && $skip} {
+            continue
+        } elseif {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            if {[llength $outline] > 8 && [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1] eq $bounds} {
+                set line "${indent}POLYGON  $polygon ;"
+            }
+        }
+        lappend result $line
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $result "\n"]
+    close $handle
+    puts "shape_obstructions: $dropped layers above $top_layer dropped"
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
@@ -107,6 +152,8 @@ proc trim_obstructions {lef} {
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
     trim_obstructions $views/$level.lef
+    set outline [expr {[info exists die_outline] ? $die_outline : [list 0 0 $die_width 0 $die_width $die_height 0 $die_height]}]
+    shape_obstructions $views/$level.lef $outline $max_layer
     write_sdc $views/$level.sdc
 }
 
