@@ -52,6 +52,10 @@ L10  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147  
 R13  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
 T10d stb_top    route       +48.9     --        +4.2   1,991     65      --          3c24fcf
 T10f stb_top    route       +44.5     --        +4.2   1,962     26      --          3c24fcf
+T11a stb_top    route       +118.0    --        +2.96  1,211     0       --          7666a29
+T12  stb_top    sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
+L11  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
+T13  stb_top    sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -148,6 +152,23 @@ for byte, to those of R11 and T8. The three whole runs gave SIGNOFF PASS
 (their lock check had no locked copies beside that clone, so it was not
 applicable there), and the own checks and flat timing passed.
 
+T11a is the top on the closure RTL with the row channel raised to 11.88 um
+(record t11_top_channel, which also lists the global-route runs T11b to
+T11j); its slack and hold are the final stage's own, on extracted wires.
+T12 is the top's whole sign-off run on that layout: every layout, timing,
+deck and function check passed (DRC and LVS clean, mutants 96.7% and 85%,
+power 210.1 mW, flat timing passed), but the slew at the reset bypasses'
+test_mode pins was 442 ps against 320, and the open-items rows for the
+top had nothing left under them, so the verdict was SIGNOFF FAIL. L11 is
+the link's whole run on the testbench of commit 05f8c2f: 28 checks passed,
+and its mutant draw caught 25 of 30 (83.3%, against 85%), so it failed.
+T13 is the top with test_mode beside the resets: 29 checks passed, among
+them the crossing check on the rst_n reset crossing through the bypass
+wrapper, IR drop 1.168%, mutants 96.7% and 85% and coverage 100%; it
+failed the levels check alone, on L11, and its power (175.0 mW) leaves out
+the link for that reason. The partial run that renewed the top's recorded
+figures before T13 is not listed.
+
 2  Records
 ==========
 
@@ -162,3 +183,6 @@ A record of each run that decided something follows.
    t5_top_route
    b1_bench_contract
    m1_mutants
+   t9_top_hold
+   t10_top_closure
+   t11_top_channel

@@ -1,0 +1,127 @@
+.. ===========================================================================
+.. t11_top_channel.rst    Runs T11 to T13, the top's row channel
+.. ===========================================================================
+
+==========================================
+T11  Top row channel
+==========================================
+
+On the OCO closure RTL the top did not close detailed routing (runs T10a to
+T10f). The router's last shorts lay on M3, M5 and M7 along y = 138.0 to
+138.5 um, the lower edge of u_shard0 and u_shard1, across the vertical
+channel between them.
+
+Cause
+=====
+
+Every wire between the upper shards' level and the row channel crosses
+that line inside the 11.66 um of the vertical channel. On T10f's routed
+layout 646 nets cross it, against 556 on T9's, which routed clean on the
+base RTL: u_shard0's four lanes on their way to the link (124 nets), the
+outputs of the fire stages to the link (52), the west merge's cells that
+the placer put in the vertical channel beside the junction (94), 53 of
+u_shard1's commands and 244 nets between the top's own cells above and
+below the line. The global router's congestion report gives the line's
+gcells 36 to 37 wires a gcell for a capacity of 29 to 30.
+
+The row channel is 10.8 um high because the upper shards stood on a 2.16 um
+grid. A height of 1.08 um more keeps rows (four of them) and, for mirrored
+shards, puts their M4 pins on the top's tracks, since their edge lands on
+the track pitch of 48 nm. That gives 11.88 um, within the plan's 12 um.
+
+Runs
+====
+
+Each run below changed one setting of the committed flow of commit 7666a29
+and ran from the floorplan to global route. Overflow is the router's count
+of tracks over capacity (report_overflow) after the first global route and
+after the repair of that stage. T11e and T11f break the 12 um limit and
+were run only to size the cause.
+
+=====  =================================================  ==========  ==========
+Run    Change                                             First       Repaired
+=====  =================================================  ==========  ==========
+T10f   Placement density 0.60 (reference)                 1,889       2,084
+T11a   Row channel 11.88 um                               1,211       1,260
+T11b   Row channel 11.88 um, density 0.60                 488         516
+T11c   Row channel 11.88 um, density 0.65                 610         1,003
+T11d   Row channel 11.88 um, density 0.70                 572         815
+T11e   Row channel 12.96 um (over the limit)              509         502
+T11f   Row channel 15.12 um (over the limit)              23          30
+T11g   Soft placement blockage, vertical channel's foot   2,625       2,735
+T11h   No rows in the vertical channel up to y = 150 um   3,909       4,027
+T11i   No necks in the row channel                        4,478       4,009
+T11j   No neck in the row channel's west half             6,728       6,513
+=====  =================================================  ==========  ==========
+
+Keeping cells out of the vertical channel's foot (T11g, T11h) or letting
+them into the necks (T11i, T11j) moved the demand and made it worse. T11a
+routed with no violation in 3.3 minutes of detailed routing (the detailed
+router's count went 16, 6 and 0 in its last passes), and the final stage
+found no router violation. T11b, with less overflow, still had 1,228
+violations after two minutes of detailed routing and was stopped once
+T11a had routed. The flow keeps the density of 0.55 and takes the 11.88 um
+channel. Rebuilt from the committed scripts (commit 9ad87a2), the top gave
+the same final database as T11a.
+
+Sign-off of T11a's layout (T12)
+===============================
+
+T12 is the top's whole sign-off run on commit 9ad87a2, the first on the
+closure RTL. The layout, deck, function and timing checks passed (setup
++124.0 ps, hold +3.2 ps, DRC and LVS clean, mutants 96.7% and 85%, power
+210.1 mW), and flat timing passed (setup +87.5 ps at SS, hold +3.6 ps at
+FF). Three faults remained.
+
+1. The slew at the reset bypasses' test_mode pins was 442 ps at SS against
+   320 ps. test_mode drives only the two bypasses beside rst_n and hresetn
+   on the south edge, but its pin was on the north edge, and its one net
+   ran 260 um down the die. The final stage's slew repair put a strong
+   buffer at the driver, which left the wire as it was. test_mode now
+   stands with the resets on the south edge.
+2. The final stage's hold repair, with its margin of 3 ps, added 1,323
+   delay cells for one end that was 0.04 ps short, since a positive margin
+   also pads ends that already meet it (record t9_top_hold). It now repairs
+   to -0.01 ps, as the clock and global route stages do, and sign-off read
+   hold 0.4 ps below the flow's own figure.
+3. The top's levels check read the link's sign-off run L10, whose testbench
+   included the top RTL of commit 0ff885b, so the link was signed off
+   again on the current RTL (run L11).
+
+The verdict was SIGNOFF FAIL, since every row of the open-items list for
+the top had nothing left under it.
+
+T13
+===
+
+T13 is the top rebuilt with test_mode on the south edge and the final
+stage's hold margin at -0.01 ps (commit of the change, record in the run
+table). The pin moved only test_mode, but the placement changed with it,
+and the global route stage found 449 ends short of hold where T12 had 77
+(worst -27.0 ps, on the control and cancel stages beside the link). Its
+whole sign-off run passed 29 checks: setup +43.9 ps, hold +0.51 ps, slew
+within limits, the rst_n reset crossing through the bypass wrapper checked,
+DRC and LVS clean, IR drop 1.168% on VSS, mutants 96.7% and 85%, coverage
+100% of lines and branches. It failed the levels check alone, because the
+link's run on the current testbench (L11) had failed its mutant draw (25
+of 30). Its power (175.0 mW) leaves out the link for the same reason.
+
+The delay cells by stage are given in the following table.
+
+==========  =====  =====  ==========================
+Stage       T12    T13    Margin
+==========  =====  =====  ==========================
+Ports       278    275    20 ps at the port's chain
+Clock tree  717    399    -0.01 ps
+Global      561    1,839  -0.01 ps
+ECO         1,323  0      3 ps in T12, -0.01 ps in T13
+Total       2,879  2,513
+==========  =====  =====  ==========================
+
+The count stays far above the few hundred that the hold repair was meant
+to reach. Record t9_top_hold gives the paths behind it: the boundary
+stages behind the partitions' outputs, scan shift between free and gated
+clock leaves, and the repair's padding of ends that meet hold by a few ps.
+At T13's global route the setup repair also resized 411 cells, after which
+449 ends missed hold instead of 102, and the repair added about four cells
+an end. This is listed as open.
