@@ -1560,6 +1560,12 @@ module stb_top_tb;
         stop_mix();
         ord_mode = 0;
         rsp_mode = 0;
+
+        // link pipeline hazards
+        wait_quiet();
+        release_meets_arm();
+        answers_in_every_slot();
+        close_while_finishing();
     endtask
 
     // ------------------------------------------------------------------------
@@ -3330,6 +3336,122 @@ module stb_top_tb;
         if (case_on(11)) close_many_held();
         if (case_on(12)) close_done_held();
         if (case_on(13)) close_rsp_held();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Link hazards at release, cancel-done and GROUP_CLOSED
+    // ------------------------------------------------------------------------
+
+    localparam int  HAZARD_GROUP_FIRST  = 448;      // bit 6 set in every group used
+    localparam int  HAZARD_OFFSET_FIRST = -8;
+    localparam int  HAZARD_OFFSET_LAST  = 16;
+    localparam int  SLOT_GROUP_FIRST    = 416;
+    localparam int  SLOT_ROUNDS         = 4;        // one answer a round walks every slot
+    localparam int  SLOT_HOLD           = 120;
+    localparam int  ROOM_GROUP_FIRST    = 384;
+    localparam int  ROOM_GROUPS         = 8;
+    localparam int  ROOM_FREE_FIRST     = 400;
+
+    // The other leg's PLACE and the winner's crossing are swept against each
+    // other, so that the ARM passes the group pipeline in the cycle of the
+    // release. Every group number has bit 6 set.
+    task automatic release_meets_arm();
+        int ia = fresh_instr(1);
+        int ib = fresh_instr(3);
+        for (int offset = HAZARD_OFFSET_FIRST; offset <= HAZARD_OFFSET_LAST; offset++) begin
+            int a, b, h;
+            int group = HAZARD_GROUP_FIRST + offset - HAZARD_OFFSET_FIRST;
+            string what = $sformatf("PLACE of leg 1 at %0d cycles from the crossing of leg 0", offset);
+            buy_leg(a, ia, group, 0);
+            wait_settled(ib);
+            if (offset < 0) begin
+                b = place(ib, 0, 0, LEG_STOP, 1, group, 1);
+                wait_cycles(-offset);
+                push_md(crossing(ia));
+            end else begin
+                push_md(crossing(ia));
+                wait_cycles(offset);
+                b = place(ib, 0, 0, LEG_STOP, 1, group, 1);
+            end
+            expect_final(b, RSP_ACCEPTED);
+            wait_quiet(CLOSE_WAIT);
+            if (!released(a) || released(b) || !suppressed(b))
+                fail($sformatf("link hazard: %s: expected a child order from leg 0 and OCO_CANCELLED for leg 1", what));
+            h = send_close(group);
+            expect_final(h, RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            expect_lifetime('{a, b}, h, what);
+        end
+    endtask
+
+    // A leg in shard 2 fires behind four fillers while ord_ready is 0, and
+    // its group is closed. The leg's cancel finds nothing, and the answer
+    // must wait in the link until the leg's fire is decided. Each round sends
+    // shard 2 exactly one cancel, so four rounds place the answer in every
+    // slot of that shard's cancel-done queue. The next lifetime, placed in
+    // shard 0, must start clean.
+    task automatic answers_in_every_slot();
+        int ia = fresh_instr(2);
+        int ic = fresh_instr(0);
+        for (int round = 0; round < SLOT_ROUNDS; round++) begin
+            int a, c, h;
+            int group = SLOT_GROUP_FIRST + round;
+            string what = $sformatf("round %0d, leg fired in shard 2 before the CLOSE", round);
+            place_fillers(ia, 4);
+            buy_leg(a, ia, group, 0);
+            ord_mode = 1;
+            md_now(crossing(ia));
+            wait_cycles(40);
+            h = send_close(group);
+            wait_cycles(SLOT_HOLD);
+            ord_mode = 0;
+            expect_final(h, RSP_CLOSED);
+            wait_quiet(CLOSE_WAIT);
+            if (!released(a))
+                fail($sformatf("link hazard: %s: the fire must give its child order", what));
+            expect_lifetime('{a}, h, what);
+
+            buy_leg(c, ic, group, 1);
+            send_update(crossing(ic));
+            wait_quiet(CLOSE_WAIT);
+            if (!released(c) || suppressed(c))
+                fail($sformatf("link hazard: %s: the next lifetime of group %0d must release its leg", what, group));
+            close_expect(group, ic, ic);
+        end
+    endtask
+
+    // Groups with a leg resting in shard 1 or 3 are closed with rsp_ready at
+    // 0, each CLOSE followed by the CLOSEs of two free groups. The legs'
+    // OCO_CANCELLED responses take the room of the east merge, so that
+    // GROUP_CLOSED responses back up in the link while cancel-done answers
+    // finish the closing groups. rsp_ready then returns a few cycles at a
+    // time.
+    task automatic close_while_finishing();
+        int legs[$], closes[$], rows[4];
+        for (int k = 0; k < 4; k++)
+            rows[k] = fresh_instr(k % 2 == 0 ? 1 : 3);
+        for (int k = 0; k < ROOM_GROUPS; k++)
+            legs.push_back(place(rows[k % 4], 0, urange(0, 1), LEG_STOP, 1, ROOM_GROUP_FIRST + k, k % 2));
+        foreach (legs[k])
+            expect_final(legs[k], RSP_ACCEPTED);
+
+        rsp_mode = 1;
+        for (int k = 0; k < ROOM_GROUPS; k++) begin
+            closes.push_back(send_close(ROOM_GROUP_FIRST + k));
+            closes.push_back(send_close(ROOM_FREE_FIRST + 2 * k));
+            closes.push_back(send_close(ROOM_FREE_FIRST + 2 * k + 1));
+        end
+        wait_cycles(300);
+        rsp_mode    = 2;
+        rsp_percent = 10;
+        wait_cycles(400);
+        rsp_mode = 0;
+        foreach (closes[k])
+            expect_final(closes[k], RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        for (int k = 0; k < ROOM_GROUPS; k++)
+            expect_lifetime('{legs[k]}, closes[3 * k],
+                            $sformatf("CLOSE of group %0d with GROUP_CLOSED backed up", ROOM_GROUP_FIRST + k), 0);
     endtask
 
     // ------------------------------------------------------------------------
