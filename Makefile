@@ -24,6 +24,7 @@ rtl_files = $(shell python3 -c 'import glob, json, sys; \
 black_boxes_stb_top := stb_shard stb_link
 views_stb_top       := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/handoff/$(partition).lef \
                          $(foreach corner,SS TT FF,$(BUILD)/$(partition)/handoff/$(partition)_$(corner).lib))
+hooks_stb_top       := tools/repair.tcl
 clocks_stb_top      := clk hclk
 clocks               = $(or $(clocks_$(1)),clk)
 resets_stb_top      := rst_n:0 hresetn:0
@@ -58,7 +59,7 @@ define level_rules
 RTL_$(1)       := $$(call rtl_files,$(1))
 SYNTH_IN_$(1)  := $$(RTL_$(1)) designs/$(1).json $$(wildcard constraints/$(1).*.sdc) $(TOOL_FILES)
 LAYOUT_IN_$(1)  = $$(LAYOUT_COMMON) flow/$(1)/setup.tcl $$(wildcard constraints/$(1).*.sdc) \
-                  $$(views_$(1)) $(TOOL_FILES)
+                  $$(views_$(1)) $$(hooks_$(1)) $(TOOL_FILES)
 
 synth-$(1):
 	$$(call stage,$$@,$(BUILD)/$(1)/synth,$$(SYNTH_IN_$(1)),\

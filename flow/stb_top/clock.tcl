@@ -4,6 +4,7 @@
 
 source flow/stb_top/setup.tcl
 source flow/common/stage.tcl
+source tools/repair.tcl
 source flow/common/tree.tcl
 
 read_db $build_dir/place/$level.odb
@@ -137,14 +138,14 @@ dict for {name chain} $port_chains {
 puts [format "port hold: %d ports, %d delay cells, worst hold %.1f ps, worst setup at SS %.1f ps" \
           [dict size $port_chains] [llength [concat {*}[dict values $port_chains]]] $worst_hold $worst_setup]
 
-# Hold aims just under zero. With any margin above zero the repair also pads
-# ends that already meet it, and at the top that padding came to most of
-# the delay cells. Ends that miss are still taken some ps past zero, and the
-# routed ECO keeps the positive margin.
+# Hold aims just under zero, and only ends under that margin get delay
+# cells. The plain repair also pads ends that already meet its margin, and
+# at the top that padding came to most of the delay cells (records T9 and
+# T11). The routed ECO keeps a positive margin.
 puts "\n==== $level clock: hold before the general repair"
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
-repair_timing -hold -hold_margin -0.01
+repair_hold -0.01
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose

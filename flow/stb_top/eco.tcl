@@ -4,6 +4,7 @@
 
 source flow/stb_top/setup.tcl
 source flow/common/stage.tcl
+source tools/repair.tcl
 source flow/common/tree.tcl
 source flow/common/route.tcl
 
@@ -91,11 +92,12 @@ puts "eco: [llength $slew_nets] nets over their slew limit"
 # Repair
 # ----------------------------------------------------------------------------
 
-# A round runs only where the routed wires miss setup, hold or slew. Fillers
+# A round runs only where the routed wires miss setup or slew, or leave
+# under 1 ps of hold. Fillers
 # make room for the new cells, only touched nets are routed again, and the
 # rows are filled once more. A net over its slew limit gets a strong buffer
 # at its driver, which then sees only a short wire.
-if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_nets] > 0} {
+if {$setup_slack < 0 || $hold_slack < 1 || [llength $slew_nets] > 0} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     remove_fillers
@@ -125,10 +127,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_nets] > 0} {
         repair_timing -setup -setup_margin 5
     }
 
-    # Hold to a margin just under zero, as at the clock and global route
-    # stages. With a positive margin the repair also pads ends that already
-    # meet it: 3 ps added 1,323 cells for one end 0.04 ps short (run T12).
-    repair_timing -hold -hold_margin -0.01
+    # Hold to 1 ps on extracted wires, at the ends under it alone. Sign-off
+    # read hold up to 0.4 ps below this stage (runs T12 and T13). The plain
+    # repair at 3 ps added 1,323 cells for one end 0.04 ps short (run T12).
+    repair_hold 1
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/final/drc.rpt -bottom_routing_layer $min_layer \

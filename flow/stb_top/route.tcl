@@ -4,6 +4,7 @@
 
 source flow/stb_top/setup.tcl
 source flow/common/stage.tcl
+source tools/repair.tcl
 source flow/common/tree.tcl
 source flow/common/route.tcl
 
@@ -41,7 +42,7 @@ if {$stage eq "grt"} {
     # zero, as in the clock stage, so that ends which meet it get no padding.
     global_route -start_incremental
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin -0.01
+    repair_hold -0.01
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repaired.rpt
     report_overflow $build_dir/grt/congestion_repaired.rpt
