@@ -215,14 +215,17 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - The bypass of both resets is a wrapper of kept library cells in the
        shared library, and the rst_n crossing is a checked reset crossing.
-     - Four-state run of the RTL (passes, run B4). The crossing check
-       needs a routed top and has not run on it (record t10_top_closure)
+     - Crossing check of the routed top, on the rst_n reset crossing
+       through the wrapper (passes, run T13); four-state runs of the RTL
+       and of the netlists (pass, runs B4 and T13's own checks)
    * - CL-3
      - Run T8 added 5,477 hold-delay cells to a top of 13,008 cells.
      - Medium
      - Hold repair no longer pads ends that meet hold, and input ports get
        their hold delay once at the port instead of at every load.
-     - Record T9 (1,272 cells on the base RTL); not yet on the closure RTL
+     - Records T9 (1,272 cells on the base RTL) and t11_top_channel (1,540
+       on the closure RTL, after 2,513 in T13); still above the few
+       hundred asked, open
    * - CL-4
      - Mutants of the cancel scan's reset, the link's response credits and
        the refused AHB access change only cycle counts and survive.
@@ -231,7 +234,7 @@ that last exercised it (the run records list them) and its result.
        access leaves behind, and the rate and reset_bus runs check them.
        The cancel scan's reset changes no port (record M3).
      - rate, reset_bus (pass, runs M3 and M4); the cancel scan's reset
-       still survives
+       still survives (run T13)
    * - CL-5
      - The link is placed at 52.6% against the 50% its outline was fixed
        for.
