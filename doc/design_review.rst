@@ -334,7 +334,8 @@ that last exercised it (the run records list them) and its result.
      - High
      - A row is written back whenever an armed bit changes (specification,
        section 12.2).
-     - double-trigger tests (not yet written)
+     - double run of the revision's testbench (arm then fire 0 to 8
+       cycles apart, prints spread over cycles)
    * - DT-2
      - With the crossed mask kept as the batch mask, a print that arms a
        flagged leg counts a decided fire that never leaves the shard. The
@@ -343,7 +344,8 @@ that last exercised it (the run records list them) and its result.
      - High
      - Only fired slots are in the batch mask and in the decided count
        (section 12.2).
-     - double-trigger tests (not yet written)
+     - double run (link cancels after arm-only prints in double_oco); not
+       injected on its own
    * - DT-3
      - The base insertion writes a new slot with flag and armed at 0 and
        puts the flag only in the store entry, so a flagged placement rests
@@ -352,7 +354,7 @@ that last exercised it (the run records list them) and its result.
      - High
      - A new slot takes its flag from the placement, and insertion, removal
        and compaction move whole slots (section 12.2).
-     - double-trigger tests (not yet written)
+     - double run (arm and fire, all 128 fire patterns of a row)
    * - DT-4
      - ARM and DISARM name both the OCO control messages and the
        double-trigger state. A client cancel of an armed flagged leg could
@@ -362,7 +364,8 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - Arming sends nothing to the link, and a client cancel of a flagged
        OCO leg sends DISARM as in the base, armed or not (section 12.3).
-     - double-trigger tests (not yet written)
+     - double run (client cancel of an armed flagged leg, then the leg
+       placed again)
    * - DT-5
      - The draft let a flagged OCO leg's fire win only if it came
        before the link's cancel reached the shard. A cancel waiting in the
@@ -370,16 +373,16 @@ that last exercised it (the run records list them) and its result.
        suppressed at the link instead.
      - Low
      - The race is decided at the compare (section 12.3).
-     - double-trigger tests (not yet written)
+     - double run (a firing print racing the other leg's release)
    * - DT-6
      - The Guiyang-STB interface, sections 3 and 4, still gives the base
        firing rule for every trigger and calls the flag ignored, so a
        testbench written from it expects a flagged trigger to fire on the
        first crossing update.
      - Medium
-     - None yet. The interface must take the rules of specification,
-       section 12.1, before the revision's testbench is written.
-     - --
+     - The interface gives the flagged rules of the revision (sections 3
+       and 4), and the revision's testbench was written from them.
+     - Interface, sections 3 and 4
    * - DT-7
      - The specification gave the store entry's flag as 0 in the base
        revision, but the base shard writes the command's flag there. No
@@ -412,7 +415,8 @@ that last exercised it (the run records list them) and its result.
      - Only the fired indices are written, packed buy row first and lowest
        slot first, so the give-back is exact and unmasked positions cost
        no cycle (specification, section 12.2).
-     - double-trigger tests (not yet written)
+     - double run (back-to-back prints across the shards); not injected
+       on its own
    * - DT-11
      - The interface gives no flagged rule and the ID register does not
        change, so a client cannot tell which behaviour a part has.
@@ -420,15 +424,14 @@ that last exercised it (the run records list them) and its result.
      - The interface states the flagged rules for the revision. The ID is
        kept, because the revision must keep the base's top and pins, so
        chip integration tells the revisions apart.
-     - Interface, sections 3 and 4 (open: to be written with the
-       revision's testbench)
+     - Interface, sections 3 and 4
    * - DT-12
      - Under a CLOSE of a group that has not released, a flagged leg that
        fires before its cancel gives the group's child order, not an
        OCO_CANCELLED as "in the same way" suggested.
      - Low
      - Stated in section 12.3.
-     - double-trigger tests (not yet written)
+     - double run (CLOSE racing the firing print of a flagged leg)
    * - DT-13
      - The latency figure's update only arms a flagged trigger.
      - Low
@@ -443,7 +446,7 @@ that last exercised it (the run records list them) and its result.
      - A print in the next cycle fires the armed slot only if it crosses.
      - Low
      - Reworded in section 12.2.
-     - double-trigger tests (not yet written)
+     - double run (a disarm-only print followed by a crossing print)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

@@ -107,6 +107,30 @@ one that fires nothing. Updates of one instrument are applied in acceptance
 order. A placement never fires on its own; it can fire on the first update
 of its instrument accepted after the placement's response.
 
+The base revision ignores the double-trigger flag of a placement (section
+4), so a flagged trigger fires as above. In the double-trigger revision a
+flagged trigger fires only on two crossing prints of its instrument in a
+row. A print is a last-trade update with pv_a = 1, and its trade price is
+the reference of both sides. The effect of an update on a flagged trigger is
+given in the following table.
+
+=================================  ==================  ==================
+Update of the instrument           Trigger not armed   Trigger armed
+=================================  ==================  ==================
+Print that crosses the trigger     Arms it             Fires it
+Print that does not cross it       None                Disarms it
+Top of book, or no trade price     None                None
+=================================  ==================  ==================
+
+The two prints are successive prints of the instrument in acceptance order,
+so one print never arms and fires the same trigger. Updates of other
+instruments and top-of-book updates in between leave the armed state as it
+is. One print can fire unflagged triggers and arm, fire or disarm flagged
+ones on both sides, and its fires leave in ascending placement sequence.
+Arming and disarming give no output, and no port or register shows the
+armed state. A core reset loses armed triggers with the rest of the book,
+so no print after the reset fires a trigger armed before it.
+
 4  Commands
 ===========
 
@@ -127,7 +151,7 @@ Bits        Name      Description
 [102]       oco       1 for an OCO leg (PLACE)
 [112:103]   group     OCO group (PLACE with oco = 1, CLOSE)
 [113]       leg       OCO leg, 0 or 1 (PLACE with oco = 1)
-[114]       flag      Double-trigger flag (PLACE); ignored by the base revision
+[114]       flag      Double-trigger flag (PLACE), section 3
 [123:115]   index     Store index from the ACCEPTED response (CANCEL)
 [127:124]   --        Reserved
 ==========  ========  ======================================================
@@ -149,6 +173,17 @@ PLACE
   rejected with SEQ_SATURATED or BAD_COMMAND uses no sequence number. One
   rejected by its shard has used one.
 
+  In the double-trigger revision a flagged trigger rests unarmed, even if
+  the last print crossed its stop, and the first crossing print applied
+  after the placement arms it. Armed triggers hold their places in the row,
+  so a row of SLOTS triggers gives ROW_FULL whatever their state, and a
+  placement leaves the armed state of the other triggers as it is.
+
+  A flagged OCO leg releases its group only when it fires. When the other
+  leg releases the group first, the flagged leg gets OCO_CANCELLED, armed or
+  not, and never fires. A flagged leg gets at most one OCO_CANCELLED, as any
+  leg does.
+
 CANCEL
   Removes the trigger of that instrument and side whose store index is
   ``index`` and whose store entry holds ``handle``. The answer is CANCELLED,
@@ -156,7 +191,8 @@ CANCEL
   cancelled, or the index now holds another client's trigger). The client
   handle must be unique to one placement among all triggers that can still
   be in the book or owe a response. A cancelled OCO leg does not end its
-  group (section 7).
+  group (section 7). A flagged trigger is removed whether or not it is
+  armed, with the same answers, and it never fires after CANCELLED.
 
 CLOSE
   Ends the current lifetime of OCO group ``group`` (section 7). The top

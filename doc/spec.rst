@@ -918,6 +918,11 @@ reset_bus       hresetn alone under the same conditions.
 reset_both      Both resets together and overlapping.
 regs            Every register, sizes, ERROR responses, counters and CTRL.
 latency         trigger_latency_cycles for one trigger in each shard.
+double          The double-trigger revision's testbench only, run with
+                sides (sides+double): arm and fire, disarm, updates between
+                prints, cancel while armed, all 128 fire patterns of a row,
+                flagged OCO legs, full rows of armed slots and a core reset
+                with armed slots (section 12).
 ==============  =============================================================
 
 Every reset run includes an access in the first cycle after each reset
