@@ -16,10 +16,12 @@ all: $(addprefix place-,$(LEVELS))
 # Levels
 # ----------------------------------------------------------------------------
 
-# RTL files as the level's design description lists them
+# RTL files as the level's design description lists them, under SOURCE
+# when a revision builds from a patched copy
+SOURCE ?=
 rtl_files = $(shell python3 -c 'import glob, json, sys; \
 	design = json.load(open("designs/$(1).json")); \
-	print(" ".join(sorted(path for pattern in design["files"] for path in glob.glob(pattern))))')
+	print(" ".join(sorted(path for pattern in design["files"] for path in glob.glob("$(SOURCE)" + pattern))))')
 
 black_boxes_stb_top := stb_shard stb_link
 views_stb_top       := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/handoff/$(partition).lef \
@@ -66,9 +68,12 @@ synth-$(1):
 	  $$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).func.sdc,$$(RTL_$(1)),$$(black_boxes_$(1))) && \
 	  $$(call synth_summary,$(BUILD)/$(1)/synth))
 
+# A revision may start from the base's floorplan with a script of its own
+floorplan_script_$(1) ?= flow/$(1)/floorplan.tcl
+
 floorplan-$(1): synth-$(1)
-	$$(call stage,$$@,$(BUILD)/$(1)/floorplan,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl $$(LAYOUT_IN_$(1)),\
-	  $(call layout_env,$(1),floorplan) $$(call layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/floorplan/floorplan.log))
+	$$(call stage,$$@,$(BUILD)/$(1)/floorplan,$(BUILD)/$(1)/synth/$(1).v $$(floorplan_script_$(1)) $$(floorplan_in_$(1)) $$(LAYOUT_IN_$(1)),\
+	  $(call layout_env,$(1),floorplan) $$(floorplan_env_$(1)) $$(call layout,$$(floorplan_script_$(1)),$(BUILD)/$(1)/floorplan/floorplan.log))
 
 gpl-$(1): floorplan-$(1)
 	$$(call stage,$$@,$(BUILD)/$(1)/gpl,$(BUILD)/$(1)/floorplan/$(1).odb flow/$(1)/place.tcl $$(LAYOUT_IN_$(1)),\
@@ -130,19 +135,20 @@ ci-flow:
 CI_OUT := $(BUILD)/ci
 
 # Limits against their locked copies, the design descriptions and the bench
-# of every level, the mutants and coverage, the shard through global
-# placement with its proof, the floorplan checks and early sign-off of
-# every level
+# of every level and of the double-trigger revision, the mutants and
+# coverage, the shard through global placement with its proof, the
+# floorplan checks and early sign-off of every level
 .PHONY: ci ci-bench ci-mutants ci-early
 ci: ci-bench ci-mutants ci-flow ci-early xprop
 	$(MAKE) --no-print-directory fpcheck-stb_shard STAGE=gpl
 	$(MAKE) --no-print-directory fpcheck-stb_link STAGE=place
 
-ci-bench:
+ci-bench: double-source
 	signoff lock
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench || exit 1; \
 	done
+	signoff run signoff/stb_top_double.toml --only design,bench --out $(CI_OUT)/stb_top_double-bench
 
 ci-mutants:
 	signoff run signoff/stb_top.toml --only mutants,coverage --out $(CI_OUT)/stb_top-mutants
@@ -278,9 +284,11 @@ scan-$(1): final-$(1) $$(scan_deps_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
-# Every level from its RTL to GDS and through its whole sign-off, partitions
-# first, since the top reads their routed views and their sign-off runs. A
-# level that fails does not stop the others, and make fails at the end.
+# Every level of both revisions from its RTL to GDS and through its whole
+# sign-off, partitions first, since the top reads their routed views and
+# their sign-off runs, and the base before the double-trigger revision,
+# which starts from the base's databases. A level that fails does not stop
+# the others, and make fails at the end.
 .PHONY: signoff images own-checks
 signoff:
 	@status=0; \
@@ -288,6 +296,8 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-double || status=1; \
+	$(MAKE) --no-print-directory own-checks-double || status=1; \
 	exit $$status
 
 # The project's own checks on the final layouts: floorplan and scan targets
@@ -304,3 +314,15 @@ own-checks:
 	exit $$status
 
 images: $(addprefix image-,$(LEVELS))
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level of
+# both revisions, with a list of what was written
+.PHONY: handoff
+handoff: $(addprefix gds-,$(LEVELS)) $(addprefix handoff-,$(LEVELS)) double
+	python3 scripts/handoff --build $(BUILD) --out $(BUILD)/handoff
+
+# ----------------------------------------------------------------------------
+# Double-trigger revision
+# ----------------------------------------------------------------------------
+
+include eco/double.mk

@@ -7,12 +7,17 @@ set build_dir $::env(BUILD_DIR)
 source flow/common/libraries.tcl
 
 # Partition views: the routed abstract and a timing view at each corner
-# loaded, written from the routed partition with extracted wires
+# loaded, written from the routed partition with extracted wires. A
+# revision names the folder of a partition whose views it replaces.
 foreach partition {stb_shard stb_link} {
-    read_lef build/$partition/handoff/$partition.lef
+    set views build/$partition/handoff
+    if {[info exists ::env(VIEWS_$partition)]} {
+        set views $::env(VIEWS_$partition)
+    }
+    read_lef $views/$partition.lef
     foreach view $corners {
         set scene [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
-        read_liberty {*}$scene build/$partition/handoff/${partition}_$view.lib
+        read_liberty {*}$scene $views/${partition}_$view.lib
     }
 }
 

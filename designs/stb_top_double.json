@@ -1,0 +1,82 @@
+{
+  "top": "stb_top",
+  "files": [
+    "build/double/source/rtl/lib/*.v",
+    "build/double/source/rtl/shard/*.v",
+    "build/double/source/rtl/link/*.v",
+    "build/double/source/rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stb_top_tb",
+    "files": [
+      "build/double/source/tb/stb_ref_model.sv",
+      "build/double/source/tb/stb_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=oco+close +seed=2",
+      "+test=full +seed=3",
+      "+test=cancel +seed=4",
+      "+test=sides+double +seed=5",
+      "+test=seq +seed=6",
+      "+test=rate +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_bus +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=regs +seed=11",
+      "+test=latency +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/double/source/tb/stb_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "stb_shard",
+    "stb_link"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stb_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
