@@ -28,13 +28,14 @@ double-source:
 # Shard
 # ----------------------------------------------------------------------------
 
-# The base floorplan without cells, nets and grid: outline, rows, tracks,
-# pins and SRAM places
+# The pins of the base floorplan, which the revision reads as they stand
 double-base: floorplan-stb_shard
 	$(call stage,$@,$(REV)/stb_shard/base,$(BUILD)/stb_shard/floorplan/stb_shard.def flow/common/base_floorplan.py,\
 	  python3 flow/common/base_floorplan.py $(BUILD)/stb_shard/floorplan/stb_shard.def $(REV)/stb_shard/base/stb_shard.def)
 
-# The base's shard rules on the patched sources, from the base floorplan
+# The base's shard rules on the patched sources, with a floorplan script
+# that builds the base's outline, SRAM places, taps and grid and takes the
+# base's pins
 double-shard: double-source double-base
 	$(MAKE) --no-print-directory BUILD=$(REV) SOURCE=$(REV_SOURCE) \
 	  floorplan_script_stb_shard=flow/stb_shard/revision.tcl \
