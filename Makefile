@@ -227,9 +227,12 @@ image-$(1): final-$(1)
 	  flow/common/image.tcl > /dev/null
 
 # Whole sign-off of the level as built
-signoff-$(1): gds-$(1) handoff-$(1)
+signoff-$(1): gds-$(1) handoff-$(1) $$(signoff_after_$(1))
 	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
 endef
+
+# The top's levels check reads the partitions' own sign-off runs.
+signoff_after_stb_top := signoff-stb_shard signoff-stb_link
 
 # GDS by KLayout from the final DEF, the cells' GDS and the partitions' own
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -285,20 +288,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
 # Every level of both revisions from its RTL to GDS and through its whole
-# sign-off, partitions first, since the top reads their routed views and
-# their sign-off runs, and the base before the double-trigger revision,
-# which starts from the base's databases. A level that fails does not stop
-# the others, and make fails at the end.
+# sign-off, with the own checks. Each top waits for its partitions' runs,
+# which its levels check reads, and the double-trigger revision builds on
+# the base's databases. Run as make -k -j4 signoff: the partitions' runs go
+# side by side, and a level that fails stops only the levels above it.
 .PHONY: signoff images own-checks
-signoff:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-double || status=1; \
-	$(MAKE) --no-print-directory own-checks-double || status=1; \
-	exit $$status
+signoff: signoff-stb_top own-checks signoff-double own-checks-double
 
 # The project's own checks on the final layouts: floorplan and scan targets
 # (utilization judged on the placed database, the rest on the final one),

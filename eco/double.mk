@@ -12,8 +12,9 @@ REV_SOURCE   := $(REV)/source/
 REV_PATCH    := eco/double_trigger.patch
 REV_ORIGINAL := $(sort $(shell find rtl tb -type f))
 
-.PHONY: double-source double-base double-shard double-top double-gds double-handoff \
-        double signoff-double scan-double flat-timing-double xprop-double own-checks-double
+.PHONY: double-source double-base double-shard double-top double-gds double-handoff double \
+        signoff-double signoff-stb_shard_double signoff-stb_link_double signoff-stb_top_double \
+        scan-double flat-timing-double xprop-double own-checks-double
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -83,12 +84,16 @@ double: double-gds double-handoff
 
 # The link keeps the base layout, and its run checks the patched testbench
 # around it.
-signoff-double: double gds-stb_link handoff-stb_link
-	@status=0; \
-	for level in stb_shard stb_link stb_top; do \
-	  signoff run signoff/$${level}_double.toml --out $(BUILD)/signoff/$${level}_double || status=1; \
-	done; \
-	exit $$status
+signoff-double: signoff-stb_top_double
+
+signoff-stb_shard_double: double-shard
+	signoff run signoff/stb_shard_double.toml --out $(BUILD)/signoff/stb_shard_double
+
+signoff-stb_link_double: gds-stb_link handoff-stb_link double-source
+	signoff run signoff/stb_link_double.toml --out $(BUILD)/signoff/stb_link_double
+
+signoff-stb_top_double: double signoff-stb_shard_double signoff-stb_link_double
+	signoff run signoff/stb_top_double.toml --out $(BUILD)/signoff/stb_top_double
 
 REV_SCAN_TOP := $(REV)/stb_top/final/stb_top.v $(REV)/stb_shard/final/stb_shard.v $(BUILD)/stb_link/final/stb_link.v
 
