@@ -32,16 +32,16 @@ stb_shard,wire_length_um,225668
 stb_top,bench_orders_per_kcycle,1000
 stb_top,bench_trigger_latency_cycles,15
 stb_top,bench_updates_per_kcycle,1000
-stb_top,cell_area_um2,3422.33
+stb_top,cell_area_um2,3355.16
 stb_top,core_area_um2,105821
 stb_top,die_area_um2,105821
-stb_top,excepted_endpoints,474
+stb_top,excepted_endpoints,456
 stb_top,exceptions,19
-stb_top,hold_slack_ns,0.006894
+stb_top,hold_slack_ns,0.000534
 stb_top,max_delays_ns,3.676
 stb_top,period_ns,1.176
-stb_top,power_mw,208.994
-stb_top,setup_slack_ns,0.153556
-stb_top,synth_cells,13008
-stb_top,timed_endpoints,25336
-stb_top,wire_length_um,307757
+stb_top,power_mw,209.991
+stb_top,setup_slack_ns,0.076208
+stb_top,synth_cells,14654
+stb_top,timed_endpoints,26528
+stb_top,wire_length_um,322519
