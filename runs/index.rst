@@ -56,6 +56,10 @@ T11a stb_top    route       +118.0    --        +2.96  1,211     0       --     
 T12  stb_top    sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
 L11  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
 T13  stb_top    sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
+L12  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
+T14  stb_top    sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
+D1   stb_shard  route       +75.7     --        +4.42  --        0       --          d98689a
+D1   stb_top    ECO         +70.6     --        +1.05  --        --      3,355       d98689a
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -168,6 +172,27 @@ wrapper, IR drop 1.168%, mutants 96.7% and 85% and coverage 100%; it
 failed the levels check alone, on L11, and its power (175.0 mW) leaves out
 the link for that reason. The partial run that renewed the top's recorded
 figures before T13 is not listed.
+
+L12 is the link's whole run on the testbench with the tests for its draw's
+survivors (commit df70f75): SIGNOFF PASS with all 29 checks, mutants 96.7%
+and 95%, coverage 95.8% of lines and 93.8% of branches, power 35.1 mW. T14
+is the top with the hold repair limited to the ends that miss (commit
+69241ba): 1,540 delay cells, and sign-off's size, placement, timing, power,
+bench and routing checks recorded its figures (setup +76.2 ps, hold +0.53
+ps, 210.0 mW for the whole chip); its whole run was stopped with the
+machine overloaded, and the clean-clone run C2 takes its place. D1 is the
+double-trigger revision built with ``make double`` on commit d98689a: the
+revised shard on the base floorplan with the base's pins (26,482 cells
+after synthesis, 55.6% placed, the row loop +72.8 and +49.1 ps beyond the
+reserve at placement, routed with no violation, setup +75.7 and hold +4.42
+ps on the flow's own extraction), and the top's ECO with the revised views,
+which had nothing to repair. D2 is the revision's design and bench check on
+commit 5550536 (``signoff run signoff/stb_top_double.toml --only
+design,bench``). M6 is the revision's mutant and coverage draw on the patched
+RTL and the revision's testbench before its held-prefix test: 28 of 30
+(93.3%) and 17 of 20 (85%), 100% of lines and branches; its one new
+survivor, in the general compaction, got the held-prefix test, which was
+seen to catch it by hand, and the draw was not run again.
 
 2  Records
 ==========

@@ -125,3 +125,17 @@ clock leaves, and the repair's padding of ends that meet hold by a few ps.
 At T13's global route the setup repair also resized 411 cells, after which
 449 ends missed hold instead of 102, and the repair added about four cells
 an end. This is listed as open.
+
+T14
+===
+
+T14 repairs hold at the clock, global route and final stages only at the
+ends that miss the stage's margin, through the layout tool's hook, and the
+final stage repairs to 1 ps on extracted wires. On the same placement as
+T13 the delay cells fell to 1,540: 275 at the ports, 192 at the clock
+stage, 1,064 at the global route (472 ends missed there, by up to 31.0 ps,
+most of them the control and cancel stages beside the link) and 9 in the
+ECO. Setup at the final stage is +70.6 ps and hold +1.05 ps; sign-off read
++76.2 and +0.53 ps. Removing the global route stage's setup repair, which
+resized 411 cells ahead of the hold repair, left its delay cells at 1,796
+with the plain repair, so the count comes from the hold misses themselves.

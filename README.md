@@ -10,77 +10,83 @@ L-shaped top (`stb_top`), with 20 SRAMs in all. The specification is
 `doc/spec.rst`, the ports, fields and registers are in `doc/interface.rst`,
 and the review table is `doc/design_review.rst`.
 
-![Routed top, run T8](doc/images/stb_top.png)
+![Routed top, run T14](doc/images/stb_top.png)
 
-The picture shows the routed top of run T8: the L of 398.304 x 265.680 um
+The picture shows the routed top of run T14: the L of 398.304 x 265.680 um
 with the notch at the north-east corner, the four shards and the link as
 hardened blocks, and the top's own logic in the channels and margins. The
 partitions' own pictures are `doc/images/stb_shard.png` and
-`doc/images/stb_link.png`.
+`doc/images/stb_link.png`. Chip integration is described in
+`doc/integration.rst`.
 
 ## Status
 
-The base revision is being closed again after a review of what was signed
-off. The OCO guarantee no longer rests on client rules: the link cancels
-every leg of a group at CLOSE and frees it only when each leg is gone and
-its fire decided, the top holds a CLOSE behind earlier placements and a
-placement behind its group's CLOSE, and both Murphi models check this for a
-client that sends any command at any time. The test-mode reset bypass is a
-wrapper of kept cells, and the top's hold repair no longer pads ends that
-meet hold. These changes are in the RTL at commit 3c24fcf, and every bench
-run passes on it at all three levels.
+Two revisions exist. The base revision is the OCO closure RTL, frozen again
+at commit 3c24fcf (`rtl/` unchanged since). The double-trigger revision is
+the base's RTL and testbench with the patch `eco/double_trigger.patch`
+(specification, section 12), built on the base's databases.
 
-The partitions are signed off on the closure RTL: the link in run L10 and
-the shard in run R13, both SIGNOFF PASS. (The shard's first run, R12,
-failed only the record of its old cell area, which was then renewed.)
-**The top is not signed off on the closure RTL.** Its detailed routing does not close in the junction
-of the channels west of `u_link` (26 violations left in the best run,
-T10f, and 65 with the committed placement density in T10d), so there is no top layout, top sign-off, flat timing or clean-clone
-run of `make signoff` on this RTL, and RTL freeze is not declared again.
-The top's own record (`runs/t10_top_closure.rst`) gives the runs and the
-causes found so far. The base revision's top signed off in run T8 on the
-RTL before these changes (commit 95e80fa). The double-trigger option is
-settled and reviewed in the specification (section 12), and the revision
-is not built.
+**Base revision.** The OCO guarantee no longer rests on client rules, the
+test-mode reset bypass is a wrapper of kept cells whose reset crossing the
+crossing check proves, and the top routes on the closure RTL in a row
+channel raised from 10.8 to 11.88 um (record `runs/t11_top_channel.rst`).
+Every check of the top's whole sign-off passed on its closure layout (runs
+T13 and T14), the link's run L12 gives SIGNOFF PASS on the current
+testbench, and the shard's R13 did on the testbench before the link's new
+tests. The clean-clone run of `make signoff` that gives the verdicts of
+record is C2 (`runs/index.rst`).
+
+**Double-trigger revision.** The patch, its tests (the double run, folded
+into sides as `sides+double`) and the interface's flagged rules are in, and
+the revision's testbench passes on the patched RTL. The revised shard is
+placed and routed on the base's floorplan with the base's pins (setup
++75.7 ps, hold +4.4 ps, placed utilization 55.6%), the link keeps the base
+layout, and the top takes the revised views on the base's routed database
+with nothing to repair. Its whole sign-off runs are not complete, so the
+revision is not signed off, and release 1.0 is not declared.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
-the L of 398.304 x 265.680 um with the notch from (265.536, 177.120).
+the L of 398.304 x 265.680 um with the notch from (265.536, 177.120). The
+revision keeps them, with every pin.
 
-The figures below come from the runs in `runs/index.rst`, at the commits
-named there, and the bench figures from the sign-off runs' bench check.
 The targets of the specification against the measured results are given in
-the following table. Top figures are those of run T8 on the RTL before the
-closure changes, and are marked so.
+the following table. Each figure names its run; the runs and their commits
+are in `runs/index.rst`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base revision | Double-trigger revision |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6 (extracted); top +153.6 and flat +103.4 before the closure | R13, L10, T8, F1 |
-| Hold at FF | >= 0 ps | shard +5.6, link +4.9; top +6.9 and flat +4.0 before the closure | R13, L10, T8, F1 |
-| Shard row loop reserve at placement | >= 150 ps | buy +218.9, sell +250.6 | P2 |
-| Updates per 1,000 cycles | >= 1,000 | 1,000 | B4 |
-| Child orders per 1,000 cycles | >= 1,000 | 1,000 | B4 |
-| Update-to-child-order latency | <= 18 cycles | 15 cycles, every shard | B4 |
-| OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client, and the old CLOSE fails the message model | B4, K2 |
-| Partition utilization (cells over area less SRAMs) | 50% | shard 48.6% placed; link 52.7% placed | R13, L10 |
-| Channels between partitions | <= 12 um | 11.664 and 10.8 um | T8 |
-| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | R13, L10 |
-| Power on the workload at TT | reported | shard 42.0 mW, link 35.0 mW; whole chip 209.0 mW before the closure | R13, L10, T8 |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%; top 1.159% before the closure | R13, L10, T8 |
-| DRC and LVS | clean | clean at the partitions; the top does not route clean on the closure RTL | R13, L10, T10d |
-| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all (run T8) | R13, L10, T8 |
-| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,185 after synthesis | R13, L10, T10d |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 96.3% / 94.3%, top 100% / 100% | R13, L10, M5 |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 86.7% / 95%, top 96.7% / 85% | R13, L10, M5 |
-| Top hold-delay cells | a few hundred | 1,272, from 5,477, on T8's layout with the base RTL | T9 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3 (R13), link +154.6 (L12), top +76.2 (T14) | shard +75.7, top +70.6 (flow's own extraction, run D1) |
+| Hold at FF | >= 0 ps | shard +5.6 (R13), link +4.9 (L12), top +0.53 (T14) | shard +4.4, top +1.05 (flow's own, D1) |
+| Row loop at placement, beyond the 150 ps reserve | >= 0 ps | buy +45.0, sell +61.8 (R13's flow) | buy +72.8, sell +49.1 (D1) |
+| Updates per 1,000 cycles | >= 1,000 | 1,000 (L12, T13) | 1,000 (D2) |
+| Child orders per 1,000 cycles | >= 1,000 | 1,000 (L12, T13) | 1,000 (D2) |
+| Update-to-child-order latency | <= 18 cycles | 15 cycles (L12, T13) | 15 cycles (D2) |
+| OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client (K2) | held in every run of the revision's bench, flagged legs included (D2) |
+| Partition utilization (cells over area less SRAMs) | 50% base, about 54% revision | shard 48.6% (R13), link 52.7% (L10) placed | shard 55.6% placed (D1) |
+| Channels between partitions | <= 12 um | 11.664 and 11.88 um (T11a) | same floorplan |
+| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | shard 2.2% (placed, D1) |
+| Power on the workload at TT | reported | shard 42.0 mW (R13), link 35.1 mW (L12), whole chip 210.0 mW (T14) | not yet run |
+| Static IR drop per level | <= 1.5% | shard 0.196% (R13), link 0.200% (L12), top 1.168% (T13) | not yet run |
+| DRC and LVS | clean | clean at every level (R13, L12, T13) | not yet run |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 | same chains |
+| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis | shard 26,482 after synthesis |
+| Coverage of lines and branches | >= 90% | shard 100% / 100% (R13), link 95.8% / 93.8% (L12), top 100% / 100% (T13) | 100% / 100% at the top (M6) |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85% (R13), link 96.7% / 95% (L12), top 96.7% / 85% (T13) | 93.3% / 85% at the top (M6) |
+| Top hold-delay cells | a few hundred | 1,540, from 5,477 in T8 (record t11_top_channel) | none added by the revision's ECO |
 
 Weaknesses found and listed:
 
-- The top does not route clean on the closure RTL (run T10d).
-- Hold slack is thin: +4.9 ps in the link and +5.6 ps in the shard.
+- The top's hold is thin (+0.53 ps at sign-off, T14), and its hold repair
+  still needs 1,540 delay cells, most at the global route stage behind the
+  partitions' boundary stages (records t9_top_hold and t11_top_channel).
+- Hold slack is thin in the partitions too: +4.9 ps in the link and +5.6 ps
+  in the shard.
 - The cancel scan's reset still survives the top's mutant draw (it changes
   no port), as do three mutants of the control draw in the shard's
-  write-back and store and the link's scan.
+  write-back and store and the link's scan. In the link's own draw, the
+  clock-edge mutant of one fire queue entry survives, since the fire credit
+  keeps that entry from being written and read on one edge.
 - The testbench's reference model allows a lifetime's child order to leave
   at most three child orders after its GROUP_CLOSED, a bound that the
   documents do not give. The link can hold four decided child orders, so
@@ -92,9 +98,16 @@ Weaknesses found and listed:
   of every shard until ord_ready returns.
 - An OCO placement spends at least one cycle at the command head, so
   back-to-back OCO placements are accepted at one in two cycles.
-- The top's remaining hold-delay cells (1,272 in run T9) come from input
-  ports, scan-shift ends between free and gated clock leaves, and the
-  repair's padding of ends that meet hold by 0 to 5 ps.
+- test_mode stands on the south edge beside the resets it drives, where
+  the plan put it on the north edge with the scan ports (run T12).
+- The hand-off's SPEF is one extraction for every corner, since the kit has
+  one set of extraction rules, and the SRAMs are empty cells in the GDS.
+- Revision: the shard's logic grew 23.5% after synthesis, against the 8%
+  that the specification estimated, and fills 55.6% of its outline. A print
+  that arms or disarms costs a write-back (specification, section 12.4).
+  The race between a client cancel and the print that would fire an armed
+  trigger is not tested, and each shard's rows see 32 of the 128 fire
+  patterns (all 128 over the four shards).
 
 ## Building and testing
 
@@ -103,13 +116,16 @@ It compares the limits with their locked copies, runs the design and
 testbench checks of the sign-off command at every level, the mutants and
 coverage, the shard's flow through global placement with its flow checks
 and the equivalence proof of that netlist, early sign-off of every level,
-the floorplan check and the four-state simulation of the top's RTL.
+the floorplan check and the four-state simulation of the top's RTL, and
+the testbench of the double-trigger revision on its patched RTL.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above, about 20 minutes |
-| `make signoff` | Every level from RTL to GDS, a whole sign-off run of each and the own checks, outside CI |
-| `make own-checks` | Floorplan and scan targets, scan shift, four-state runs and flat timing on the built layouts |
+| `make ci` | The checks above and the revision's bench, about 20 minutes |
+| `make -k -j4 signoff` | Every level of both revisions from RTL to GDS, a whole sign-off run of each and the own checks, outside CI |
+| `make own-checks`, `make own-checks-double` | Floorplan and scan targets, scan shift, four-state runs and flat timing on the built layouts of each revision |
+| `make double` | The double-trigger revision: patched sources, shard layout on the base floorplan, top ECO |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level of both revisions in `build/handoff`, with a manifest |
 | `make place-stb_shard` (and the other stages and levels) | One stage of one level; stages are redone when their inputs' content changes |
 | `make model` | The two Murphi models of the OCO protocol (needs the `rumur` package) |
 
@@ -127,7 +143,8 @@ is not committed.
 | `tb/`, `tests/cases/` | Top testbench (also each partition's bench) with its SystemVerilog reference model, and test inputs |
 | `model/` | Murphi models of the OCO messages and of the link's admission pipeline |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts by level |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts by level, and the revision's floorplan and top ECO |
+| `eco/` | The double-trigger revision: the patch on `rtl/` and `tb/`, and its make include |
 | `tools/` | Tool-specific make include and scripts |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations; the `*.limits.toml` files are locked |
 | `scripts/` | The project's own checks (floorplan and scan targets, scan chain trace, flat timing) and the stage stamps |
