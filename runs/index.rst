@@ -58,6 +58,10 @@ L11  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147  
 T13  stb_top    sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
 L12  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
 T14  stb_top    sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
+C2   stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       5550536
+C2   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       5550536
+C2   stb_top    sign-off    +76.2     0         +0.53  --        0       3,355       5550536
+C2   all        flat        +71.8     0         +1.0   --        --      --          5550536
 D1   stb_shard  route       +75.7     --        +4.42  --        0       --          d98689a
 D1   stb_top    ECO         +70.6     --        +1.05  --        --      3,355       d98689a
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
@@ -186,7 +190,22 @@ revised shard on the base floorplan with the base's pins (26,482 cells
 after synthesis, 55.6% placed, the row loop +72.8 and +49.1 ps beyond the
 reserve at placement, routed with no violation, setup +75.7 and hold +4.42
 ps on the flow's own extraction), and the top's ECO with the revised views,
-which had nothing to repair. D2 is the revision's design and bench check on
+which had nothing to repair. C2 is the base revision's half of ``make signoff`` on a clean clone of
+commit 5550536: the three levels built from the RTL, their whole sign-off
+runs and the own checks. The make was started as ``make -k -j2 signoff``
+and then, to give the base first, as ``make -k -j3 signoff-stb_top
+own-checks``; the first attempt at the top's run was killed by the host
+when other runs took its memory, and the top's run was repeated alone with
+the same command as its make target. The shard and the link give SIGNOFF
+PASS with 28 checks each and the top with 29 (the lock check has no locked
+copies beside a clone, so it is not applicable there). The top's final DEF
+came out equal, byte for byte, to T14's. The own checks passed: floorplan
+and scan targets at every level, scan shift of every chain (43,043 flops,
+the longest chain 691), four-state runs of the RTL and of the netlists, and
+flat timing with setup +71.8 ps at SS and hold +1.0 ps at FF (func), hold
+across the blocks' edges +8.1 ps. The revision's half was not run.
+
+D2 is the revision's design and bench check on
 commit 5550536 (``signoff run signoff/stb_top_double.toml --only
 design,bench``). M6 is the revision's mutant and coverage draw on the patched
 RTL and the revision's testbench before its held-prefix test: 28 of 30

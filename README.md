@@ -30,11 +30,12 @@ the base's RTL and testbench with the patch `eco/double_trigger.patch`
 test-mode reset bypass is a wrapper of kept cells whose reset crossing the
 crossing check proves, and the top routes on the closure RTL in a row
 channel raised from 10.8 to 11.88 um (record `runs/t11_top_channel.rst`).
-Every check of the top's whole sign-off passed on its closure layout (runs
-T13 and T14), the link's run L12 gives SIGNOFF PASS on the current
-testbench, and the shard's R13 did on the testbench before the link's new
-tests. The clean-clone run of `make signoff` that gives the verdicts of
-record is C2 (`runs/index.rst`).
+The base revision is signed off: run C2, `make signoff`'s base levels and
+own checks on a clean clone of commit 5550536, gives SIGNOFF PASS for the
+shard, the link and the top, and every own check passes (floorplan and
+scan targets, scan shift of every chain, four-state runs of the RTL and the
+netlists, flat timing at SS and FF in both modes). RTL freeze is declared
+again at commit 3c24fcf, whose `rtl/` the base revision is built from.
 
 **Double-trigger revision.** The patch, its tests (the double run, folded
 into sides as `sides+double`) and the interface's flagged rules are in, and
@@ -42,8 +43,11 @@ the revision's testbench passes on the patched RTL. The revised shard is
 placed and routed on the base's floorplan with the base's pins (setup
 +75.7 ps, hold +4.4 ps, placed utilization 55.6%), the link keeps the base
 layout, and the top takes the revised views on the base's routed database
-with nothing to repair. Its whole sign-off runs are not complete, so the
-revision is not signed off, and release 1.0 is not declared.
+with nothing to repair. Its whole sign-off runs are not complete: a first
+run of its partitions was cut short when the host ran out of memory, and
+its three levels have no recorded figures yet, which their record checks
+need (open items in `signoff/pending`). The revision is therefore not
+signed off, and release 1.0 is not declared.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
@@ -56,28 +60,28 @@ are in `runs/index.rst`.
 
 | Target | Limit | Base revision | Double-trigger revision |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3 (R13), link +154.6 (L12), top +76.2 (T14) | shard +75.7, top +70.6 (flow's own extraction, run D1) |
-| Hold at FF | >= 0 ps | shard +5.6 (R13), link +4.9 (L12), top +0.53 (T14) | shard +4.4, top +1.05 (flow's own, D1) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6, top +76.2 (C2); flat +71.8 (C2) | shard +75.7, top +70.6 (flow's own extraction, run D1) |
+| Hold at FF | >= 0 ps | shard +5.6, link +4.9, top +0.53 (C2); flat +1.0 (C2) | shard +4.4, top +1.05 (flow's own, D1) |
 | Row loop at placement, beyond the 150 ps reserve | >= 0 ps | buy +45.0, sell +61.8 (R13's flow) | buy +72.8, sell +49.1 (D1) |
-| Updates per 1,000 cycles | >= 1,000 | 1,000 (L12, T13) | 1,000 (D2) |
-| Child orders per 1,000 cycles | >= 1,000 | 1,000 (L12, T13) | 1,000 (D2) |
-| Update-to-child-order latency | <= 18 cycles | 15 cycles (L12, T13) | 15 cycles (D2) |
+| Updates per 1,000 cycles | >= 1,000 | 1,000 (C2) | 1,000 (D2) |
+| Child orders per 1,000 cycles | >= 1,000 | 1,000 (C2) | 1,000 (D2) |
+| Update-to-child-order latency | <= 18 cycles | 15 cycles (C2) | 15 cycles (D2) |
 | OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client (K2) | held in every run of the revision's bench, flagged legs included (D2) |
 | Partition utilization (cells over area less SRAMs) | 50% base, about 54% revision | shard 48.6% (R13), link 52.7% (L10) placed | shard 55.6% placed (D1) |
 | Channels between partitions | <= 12 um | 11.664 and 11.88 um (T11a) | same floorplan |
 | SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | shard 2.2% (placed, D1) |
-| Power on the workload at TT | reported | shard 42.0 mW (R13), link 35.1 mW (L12), whole chip 210.0 mW (T14) | not yet run |
-| Static IR drop per level | <= 1.5% | shard 0.196% (R13), link 0.200% (L12), top 1.168% (T13) | not yet run |
-| DRC and LVS | clean | clean at every level (R13, L12, T13) | not yet run |
-| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 | same chains |
+| Power on the workload at TT | reported | shard 42.0 mW, link 35.1 mW, whole chip 210.0 mW (C2) | not yet run |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.377% (C2) | not yet run |
+| DRC and LVS | clean | clean at every level (C2) | not yet run |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (C2) | same chains |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis | shard 26,482 after synthesis |
-| Coverage of lines and branches | >= 90% | shard 100% / 100% (R13), link 95.8% / 93.8% (L12), top 100% / 100% (T13) | 100% / 100% at the top (M6) |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85% (R13), link 96.7% / 95% (L12), top 96.7% / 85% (T13) | 93.3% / 85% at the top (M6) |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C2) | 100% / 100% at the top (M6) |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C2) | 93.3% / 85% at the top (M6) |
 | Top hold-delay cells | a few hundred | 1,540, from 5,477 in T8 (record t11_top_channel) | none added by the revision's ECO |
 
 Weaknesses found and listed:
 
-- The top's hold is thin (+0.53 ps at sign-off, T14), and its hold repair
+- The top's hold is thin (+0.53 ps at sign-off and +1.0 ps flat, C2), and its hold repair
   still needs 1,540 delay cells, most at the global route stage behind the
   partitions' boundary stages (records t9_top_hold and t11_top_channel).
 - Hold slack is thin in the partitions too: +4.9 ps in the link and +5.6 ps
