@@ -10,6 +10,11 @@ source flow/common/tree.tcl
 read_db $build_dir/place/$level.odb
 read_constraints $level
 set_clock_wires
+
+# Wires are estimated from the extraction rules at this stage and the global
+# route (a hook of the layout tool), so that the tree is balanced on the
+# clock wires that routing will make.
+estimate_from_rules
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # ----------------------------------------------------------------------------
@@ -36,6 +41,7 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_constraints $level
 set_clock_wires
+estimate_from_rules
 estimate_parasitics -placement
 
 puts "\n==== $level clock: trees as built"

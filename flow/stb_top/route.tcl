@@ -19,6 +19,7 @@ if {$stage eq "grt"} {
     read_db $build_dir/clock/$level.odb
     read_constraints $level
     set_clock_wires
+    estimate_from_rules
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
     set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
     set_global_routing_layer_adjustment $upper_layers $upper_adjustment
@@ -70,6 +71,7 @@ if {$stage eq "route"} {
     read_db $build_dir/grt/$level.odb
     read_constraints $level
     set_clock_wires
+    estimate_from_rules
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
     detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer $min_layer \
