@@ -56,10 +56,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing on extracted wires
+# Timing on extracted wires, from the extractor that sign-off uses
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/final/$level.spef
+extract_openroad $build_dir/final/$level.spef
 puts "\n==== $level eco: routed, extracted"
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
@@ -138,7 +138,7 @@ if {$setup_slack < 0 || $hold_slack < 1 || [llength $slew_nets] > 0} {
     filler_placement $fill_cells
     global_connect
     check_placement
-    extract_routed $build_dir/final/$level.spef
+    extract_openroad $build_dir/final/$level.spef
     puts "\n==== $level eco: after repair"
     report_worst_slack -max
     report_worst_slack -min

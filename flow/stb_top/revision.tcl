@@ -19,7 +19,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # Timing of the base layout against the revised views
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/final/$level.spef
+extract_openroad $build_dir/final/$level.spef
 puts "\n==== $level revision: base layout, revised views"
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
@@ -48,7 +48,7 @@ if {$setup_slack < 0 || $hold_slack < 1} {
     filler_placement $fill_cells
     global_connect
     check_placement
-    extract_routed $build_dir/final/$level.spef
+    extract_openroad $build_dir/final/$level.spef
     puts "\n==== $level revision: after repair"
     report_worst_slack -max
     report_worst_slack -min

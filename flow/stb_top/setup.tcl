@@ -9,12 +9,14 @@ source flow/common/libraries.tcl
 # Partition views: the routed abstract and a timing view at each corner
 # loaded, written from the routed partition with extracted wires. A
 # revision names the folder of a partition whose views it replaces.
+set partition_lefs {}
 foreach partition {stb_shard stb_link} {
     set views build/$partition/handoff
     if {[info exists ::env(VIEWS_$partition)]} {
         set views $::env(VIEWS_$partition)
     }
     read_lef $views/$partition.lef
+    lappend partition_lefs $views/$partition.lef
     foreach view $corners {
         set scene [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
         read_liberty {*}$scene $views/${partition}_$view.lib
@@ -138,3 +140,28 @@ set upper_adjustment 0.10
 
 set place_density 0.55
 set scan_band     4.32
+
+# ----------------------------------------------------------------------------
+# Extraction for the ECO stages
+# ----------------------------------------------------------------------------
+
+# Parasitics of the routed layout from OpenROAD's extractor (extract.tcl),
+# read back into the timer for every corner loaded. The layout goes over
+# as DEF, with the LEFs that this setup read.
+proc extract_openroad {spef} {
+    global platform partition_lefs
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
+                   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+    foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+        lappend lefs $platform/lef/$macro.lef
+    }
+    lappend lefs {*}$partition_lefs
+    set base [file rootname $spef]
+    write_def $base.extract.def
+    exec env LEFS=$lefs DEF=$base.extract.def SPEF=$spef \
+        openroad -no_init -no_splash -exit -threads 1 -log $base.extract.log \
+        flow/stb_top/extract.tcl > /dev/null
+    file delete $base.extract.def
+    read_spef $spef
+}
