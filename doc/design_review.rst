@@ -221,11 +221,15 @@ that last exercised it (the run records list them) and its result.
    * - CL-3
      - Run T8 added 5,477 hold-delay cells to a top of 13,008 cells.
      - Medium
-     - Hold repair no longer pads ends that meet hold, and input ports get
-       their hold delay once at the port instead of at every load.
+     - Hold repair no longer pads ends that meet hold, input ports get
+       their hold delay once at the port instead of at every load, the
+       tree is balanced on wires estimated from the extraction rules, and
+       the final stage times hold on the extraction that sign-off uses.
      - Records T9 (1,272 cells on the base RTL) and t11_top_channel (1,540
-       on the closure RTL, after 2,513 in T13); still above the few
-       hundred asked, open
+       in T14; 709 in T16, of which 38 at the global route, 253 at the
+       input ports and 327 ends of scan shift hops at the clock stage,
+       with their paths); above the few hundred asked by the ports and the
+       scan hops, listed
    * - CL-4
      - Mutants of the cancel scan's reset, the link's response credits and
        the refused AHB access change only cycle counts and survive.

@@ -64,6 +64,11 @@ C2   stb_top    sign-off    +76.2     0         +0.53  --        0       3,355  
 C2   all        flat        +71.8     0         +1.0   --        --      --          5550536
 D1   stb_shard  route       +75.7     --        +4.42  --        0       --          d98689a
 D1   stb_top    ECO         +70.6     --        +1.05  --        --      3,355       d98689a
+T15  stb_top    sign-off    --        --        -4.11  --        --      --          ee78b8c
+T16  stb_top    sign-off    +84.7     0         +1.05  --        --      3,255       029b036
+D3   stb_shard  sign-off    +97.5     0         +4.50  --        0       5,191       029b036
+D3   stb_link   sign-off    +154.6    0         +4.9   0         --      6,147       029b036
+D3   stb_top    sign-off    +84.7     0         +1.05  --        --      3,256       029b036
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -212,6 +217,34 @@ RTL and the revision's testbench before its held-prefix test: 28 of 30
 (93.3%) and 17 of 20 (85%), 100% of lines and branches; its one new
 survivor, in the general compaction, got the held-prefix test, which was
 seen to catch it by hand, and the draw was not run again.
+
+T15 is the top with its clock and global route stages estimating wires
+from the extraction rules (commit ee78b8c, record t11_top_channel): on
+T14's placement the global route stage found 23 ends short of hold where
+T14's had 513, and the delay cells fell to 670. Its sign-off timing check
+read hold -4.11 ps at FF on 26 scan shift ends, which the flow's own
+extraction had read at +1.09 ps, and the run was stopped there. T16
+(commit 029b036) times the final stage's hold on OpenROAD's extraction:
+709 delay cells in all, setup +84.7 ps and hold +1.05 ps at sign-off, cell
+area 3,255 um2. Its figures were recorded with sign-off's size, placement,
+slack, power, bench, routing, exceptions and constrained checks, and its
+power again once a whole run of the base shard on the same build (SIGNOFF
+PASS, 29 checks) had written the report that the top's power reads. Its whole run on the same build passed 25 checks, LVS, IR
+drop, gate-level simulation and coverage among them, and was stopped
+before its DRC and mutant draw to free the machine; C3 gives its verdict.
+D3 is the revision's partitions signed off on the build of commit 029b036:
+the revised shard passed 29 checks and failed only its record, which
+lacked the timed endpoints that the record-only run had not measured
+(setup +97.5 ps, hold +4.50 ps, IR drop 0.196%, 42.2 mW, mutants 93.3% and
+90%, coverage 100% of lines and branches); the missing figure was then
+recorded with the constrained check alone. The revision's link, whose
+layout is the base's, passed every check up to its mutant draw in its
+whole run on the same build (setup +154.6 ps, hold +4.9 ps, 35.1 mW, the
+same as the base's), and that run was stopped in the draw to free the
+machine; its record-only run gave its figures. The revision's top had its
+figures recorded the same way (setup +84.7 ps, hold +1.05 ps, 22 delay
+cells added by its ECO to T16's layout). C3 gives the verdicts of all six
+levels.
 
 2  Records
 ==========

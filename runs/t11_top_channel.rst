@@ -139,3 +139,90 @@ ECO. Setup at the final stage is +70.6 ps and hold +1.05 ps; sign-off read
 +76.2 and +0.53 ps. Removing the global route stage's setup repair, which
 resized 411 cells ahead of the hold repair, left its delay cells at 1,796
 with the plain repair, so the count comes from the hold misses themselves.
+
+T15 and T16
+===========
+
+The hold misses at T14's global route were read from T14's clock database
+with the global route of the flow and its estimates, before any repair:
+513 ends under zero, worst -30.96 ps, at FF. The worst path runs from
+u_link's clock pin through its view to ``cxl_data_stage[44]``. With the
+platform's wire values the clock stage had the link's pin at 125.2 ps and
+the capture register at 287.5 ps (FF); on global routes they came to 141.9
+and 338.0 ps. Both branches grew by about 16%, but the branch to the top's
+registers is some 160 ps longer, since it must wait for the partitions'
+own trees, so it grew by 34 ps more; the partitions' trees, inside their
+views, did not grow at all. The tree had been balanced on wires that
+routing then made slower, and the boundary stages behind the partitions'
+outputs and the gated queue entries took the difference.
+
+Three ways were tried on that clock database (probes, not runs of the
+flow):
+
+=============================================  ==========  =============
+Try                                            Worst hold  Ends under 0
+=============================================  ==========  =============
+T14 as built                                   -30.96 ps   513
+Clock wires at 1.5 and 2 times M5's values     -30.96 ps   513
+Tree evened out on global routes, one round    -18.76 ps   383
+Same, judged by the failing ends' total        -21.79 ps   311
+Estimates from the extraction rules            -4.95 ps    23
+=============================================  ==========  =============
+
+The clock wire values had no effect, because the layout tool prices clock
+trunks by the layers on which they will be routed. The tree's own
+evening-out on the global routes stopped after one round each time and
+gave up 14 ps of setup. With the extraction rules in force at the clock
+and global route stages (a hook of the layout tool), the tree is balanced
+on the wires that extraction will read, and the global route stage found
+23 ends under zero, by up to 4.95 ps, with setup +56.1 ps before its
+repair.
+
+T15 is the top built that way (commit ee78b8c). Its final stage read
+setup +80.8 ps and hold +1.09 ps on the layout tool's extraction, but
+sign-off's timing check read hold -4.11 ps at FF on 26 scan shift ends, so
+the run was stopped. Sign-off's parasitics, read into the layout tool on
+the same database, gave -4.11 ps too, while the layout tool's extraction
+of that database, with the same rules file and the cuts' resistance set,
+gave +2.57 ps on the same path: the launch clock arrived at 223.5 ps
+against sign-off's 233.5 ps, and the capture clock at 261.1 against 278.3
+ps. The difference lies in the extraction of the clock wires, not in the
+timer. Raising the final stage's hold margin instead would have touched
+319 ends at 4 ps and 743 at 6 ps, where sign-off had 28 under zero.
+
+T16 (commit 029b036) times the final stage's hold on OpenROAD's extraction,
+the one that sign-off runs. Before its repair the final stage read setup
++74.01 ps (sign-off read +74.00 ps on T15's layout) and hold -6.74 ps on
+100 ends, and it added 81 delay cells for hold +1.01 ps and setup +73.05
+ps. The revision's top ECO on T16 added 22 cells for the revised views.
+
+The delay cells by stage are given in the following table.
+
+==========  =====  =====  ==========================
+Stage       T14    T16    Margin
+==========  =====  =====  ==========================
+Ports       275    253    20 ps at the port's chain
+Clock tree  192    337    -0.01 ps
+Global      1,064  38     -0.01 ps
+ECO         9      81     1 ps on extracted wires
+Total       1,540  709
+==========  =====  =====  ==========================
+
+Of the 709, 253 sit at the input ports, whose minimum delays count from the
+mean register latency while their capture registers are clocked up to the
+tree's skew later (record t9_top_hold), and 327 of the clock stage's 328
+ends that missed hold are scan shift hops: a flop's output straight into
+the next flop's scan input across two leaves of the tree, most of them
+between the gated entries of the merge and ingress queues, whose leaves
+lie 36 to 45 ps apart. The worst, before the repair:
+
+::
+
+    u_merge_west.u_stream_queue.g_entry[6].data[35]/CLK   205.9 ps (launch)
+    u_merge_west.u_stream_queue.g_entry[7].data[55]/CLK   241.6 ps (capture)
+    arrival at SI 235.6 ps, required 249.7 ps, slack -14.1 ps (FF)
+
+The tree does not remove these: they come from the order in which the
+chains are stitched, by location, across gated leaves. The boundary stages
+and the ends beside the link, which the tree did cause, now take 38 cells
+at the global route, against 1,064 in T14.

@@ -10,9 +10,9 @@ L-shaped top (`stb_top`), with 20 SRAMs in all. The specification is
 `doc/spec.rst`, the ports, fields and registers are in `doc/interface.rst`,
 and the review table is `doc/design_review.rst`.
 
-![Routed top, run T14](doc/images/stb_top.png)
+![Routed top, run T16](doc/images/stb_top.png)
 
-The picture shows the routed top of run T14: the L of 398.304 x 265.680 um
+The picture shows the routed top of run T16: the L of 398.304 x 265.680 um
 with the notch at the north-east corner, the four shards and the link as
 hardened blocks, and the top's own logic in the channels and margins. The
 partitions' own pictures are `doc/images/stb_shard.png` and
@@ -30,24 +30,29 @@ the base's RTL and testbench with the patch `eco/double_trigger.patch`
 test-mode reset bypass is a wrapper of kept cells whose reset crossing the
 crossing check proves, and the top routes on the closure RTL in a row
 channel raised from 10.8 to 11.88 um (record `runs/t11_top_channel.rst`).
-The base revision is signed off: run C2, `make signoff`'s base levels and
-own checks on a clean clone of commit 5550536, gives SIGNOFF PASS for the
-shard, the link and the top, and every own check passes (floorplan and
-scan targets, scan shift of every chain, four-state runs of the RTL and the
-netlists, flat timing at SS and FF in both modes). RTL freeze is declared
-again at commit 3c24fcf, whose `rtl/` the base revision is built from.
+Run C2, `make signoff`'s base levels and own checks on a clean clone of
+commit 5550536, gave SIGNOFF PASS for the shard, the link and the top, and
+every own check passed (floorplan and scan targets, scan shift of every
+chain, four-state runs of the RTL and the netlists, flat timing at SS and
+FF in both modes). Since then the top's tree is balanced on wires
+estimated from the extraction rules and its ECO times hold on sign-off's
+extractor, which took its hold-delay cells from 1,540 to 709 with setup
++84.7 ps and hold +1.05 ps (run T16); the partitions are unchanged. RTL
+freeze is declared again at commit 3c24fcf, whose `rtl/` the base revision
+is built from.
 
 **Double-trigger revision.** The patch, its tests (the double run, folded
 into sides as `sides+double`) and the interface's flagged rules are in, and
 the revision's testbench passes on the patched RTL. The revised shard is
-placed and routed on the base's floorplan with the base's pins (setup
-+75.7 ps, hold +4.4 ps, placed utilization 55.6%), the link keeps the base
-layout, and the top takes the revised views on the base's routed database
-with nothing to repair. Its whole sign-off runs are not complete: a first
-run of its partitions was cut short when the host ran out of memory, and
-its three levels have no recorded figures yet, which their record checks
-need (open items in `signoff/pending`). The revision is therefore not
-signed off, and release 1.0 is not declared.
+placed and routed on the base's floorplan with the base's pins (placed
+utilization 55.6%), the link keeps the base layout, and the top takes the
+revised views by an ECO on the base's routed database, which added 22
+delay cells (run D3). The revised shard passed every sign-off check but
+its record on the working build, and the link every check up to its
+mutant draw; the three levels' figures are recorded (D3). The verdicts of
+both revisions come from the clean-clone run of `make signoff` listed in
+`runs/index.rst`; until that run is listed there, the revision is not
+signed off and release 1.0 is not declared.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
@@ -77,13 +82,20 @@ are in `runs/index.rst`.
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis | shard 26,482 after synthesis |
 | Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C2) | 100% / 100% at the top (M6) |
 | Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C2) | 93.3% / 85% at the top (M6) |
-| Top hold-delay cells | a few hundred | 1,540, from 5,477 in T8 (record t11_top_channel) | none added by the revision's ECO |
+| Top hold-delay cells | a few hundred | 709 (T16): 253 at the input ports, 337 at the clock stage (327 ends of scan shift hops), 38 at the global route, 81 in the ECO; 1,540 in T14 (record t11_top_channel) | 22 more in the revision's ECO (D3) |
 
 Weaknesses found and listed:
 
-- The top's hold is thin (+0.53 ps at sign-off and +1.0 ps flat, C2), and its hold repair
-  still needs 1,540 delay cells, most at the global route stage behind the
-  partitions' boundary stages (records t9_top_hold and t11_top_channel).
+- The top's hold is thin (+1.05 ps at sign-off, T16), and its hold repair
+  still needs 709 delay cells: 253 at the input ports, whose minimum delays
+  count from the mean register latency, and 327 scan shift hops across
+  gated leaves of the tree, which the chains' stitching by location makes
+  (records t9_top_hold and t11_top_channel).
+- The top's ECO stages time hold on OpenROAD's extraction, because the
+  layout tool's own extraction read the top's clock paths up to 7 ps
+  shorter than sign-off (run T15). The partitions keep the layout tool's
+  extraction: on the revised shard sign-off read hold +4.50 ps where the
+  flow had read +4.42 ps (D1, D3).
 - Hold slack is thin in the partitions too: +4.9 ps in the link and +5.6 ps
   in the shard.
 - The cancel scan's reset still survives the top's mutant draw (it changes
