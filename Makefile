@@ -297,8 +297,9 @@ signoff: signoff-stb_top own-checks signoff-double own-checks-double
 
 # The project's own checks on the final layouts: floorplan and scan targets
 # (utilization judged on the placed database, the rest on the final one),
-# scan shift through every chain, four-state runs and flat timing
-own-checks:
+# scan shift through every chain, four-state runs and flat timing. The
+# layouts come first, so that under make -j the floorplan check finds them.
+own-checks: $(addprefix final-,$(LEVELS))
 	@status=0; \
 	for level in $(LEVELS); do \
 	  scripts/check_floorplan $$level $(BUILD)/$$level/place/$$level.def || status=1; \
