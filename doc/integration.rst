@@ -166,20 +166,20 @@ would remove them. The shift mode is given in section 7.
 
 The worst slack of each level at sign-off is given in the following table,
 setup at SS and hold at FF, with extracted wires, from the clean-clone run
-C2. The double-trigger revision's figures are given by its sign-off runs,
-which have not yet passed.
+C3 (the shard's and the link's equal C2's). The double-trigger revision's
+figures are given by its sign-off runs, which have not yet passed.
 
 =========================  ==========  ==========  =====  ==================
 Level                      Setup (ps)  Hold (ps)   Run    Verdict
 =========================  ==========  ==========  =====  ==================
-stb_shard                  +97.3       +5.6        C2     SIGNOFF PASS
-stb_link                   +154.6      +4.9        C2     SIGNOFF PASS
-stb_top                    +76.2       +0.53       C2     SIGNOFF PASS
-Flat, all three levels     +71.8       +1.0        C2     Pass
+stb_shard                  +97.3       +5.6        C3     SIGNOFF PASS
+stb_link                   +154.6      +4.9        C3     SIGNOFF PASS
+stb_top                    +84.7       +1.05       C3     SIGNOFF PASS
+Flat, all three levels     +85.3       +1.0        C3     Pass
 =========================  ==========  ==========  =====  ==================
 
 The flat run times the top with every partition's netlist and wires. Its
-hold across the blocks' edges is +8.1 ps; its worst hold end lies in the
+hold across the blocks' edges is +1.5 ps; its worst hold end lies in the
 top's own logic.
 
 4.3  Clock arrival
@@ -191,14 +191,14 @@ clock pin. The chip's registers that face the block must therefore see
 their clock edge at about the block's mean arrival. Otherwise the
 difference is taken from the setup or the hold budget of each port. The
 arrival of the clocks at the block's port registers, their mean as the
-sign-off command reads it on the layout of run C2, is given in the
+sign-off command reads it on the layout of run C3, is given in the
 following table, in ps from the clock pin.
 
 =====  =====  =====  =====
 Clock  SS     TT     FF
 =====  =====  =====  =====
-clk    446.9  330.1  263.3
-hclk   60.2   44.6   35.6
+clk    397.5  299.1  243.0
+hclk   62.8   46.0   36.5
 =====  =====  =====  =====
 
 The partitions' clock pins are reached earlier than the top's registers,
@@ -314,7 +314,7 @@ flip-flop takes its scan input from the previous one's QN. Every stage
 therefore inverts, and a chain of an odd number of flip-flops inverts from
 scan_in to scan_out. The scan shift check of each build lists the length
 and polarity of every chain. A chain holds at most about 700 flip-flops,
-and in the netlists of run C2 the longest held 691. No chain
+and in the netlists of run C3 the longest held 691. No chain
 ends on a synchronizer's first stage.
 
 The block has 73 chains, allocated as the following table gives.
@@ -380,9 +380,9 @@ drops are given in the following table.
 =========  ==============  =======  =====
 Level      Static IR drop  Limit    Run
 =========  ==============  =======  =====
-stb_shard  0.196%          1.5%     C2
-stb_link   0.200%          1.5%     C2
-stb_top    1.377%          1.5%     C2
+stb_shard  0.196%          1.5%     C3
+stb_link   0.200%          1.5%     C3
+stb_top    1.489%          1.5%     C3
 =========  ==============  =======  =====
 
 The revision's drops are given by its sign-off runs.
@@ -397,14 +397,14 @@ following table.
 ==========================  ==========  ============  =====
 Level                       Power (mW)  SRAMs (mW)    Run
 ==========================  ==========  ============  =====
-stb_shard, each             42.0        28            C2
-stb_link                    35.1        20            C2
-Block                       210.0       132           C2
+stb_shard, each             42.0        28            C3
+stb_link                    35.1        20            C3
+Block                       209.9       132           C3
 ==========================  ==========  ============  =====
 
 The SRAM column is the estimate included in each figure, which makes about
 two thirds of the block's power an estimate. At the kit's typical 0.7 V
-the block draws about 300 mA (run C2). The revision's power is given by
+the block draws about 300 mA (run C3). The revision's power is given by
 its sign-off runs.
 
 9  SRAMs
@@ -446,7 +446,8 @@ the Guiyang-STB interface, section 8.
 The weaknesses that concern integration are listed below.
 
 * Hold slack is thin at every level, with +5.6 ps in the shard, +4.9 ps in
-  the link and +0.53 ps in the top, and +1.0 ps in the flat run (run C2).
+  the link and +1.05 ps in the top, and +1.0 ps in the flat run, +1.5 ps
+  across the blocks' edges (run C3).
 * Scan does not test the reset synchronizers' outputs (section 7).
 * One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes

@@ -69,6 +69,10 @@ T16  stb_top    sign-off    +84.7     0         +1.05  --        --      3,255  
 D3   stb_shard  sign-off    +97.5     0         +4.50  --        0       5,191       029b036
 D3   stb_link   sign-off    +154.6    0         +4.9   0         --      6,147       029b036
 D3   stb_top    sign-off    +84.7     0         +1.05  --        --      3,256       029b036
+C3   stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       a2505bb
+C3   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
+C3   stb_top    sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
+C3   all        flat        +85.3     0         +1.0   --        --      --          a2505bb
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -243,8 +247,31 @@ whole run on the same build (setup +154.6 ps, hold +4.9 ps, 35.1 mW, the
 same as the base's), and that run was stopped in the draw to free the
 machine; its record-only run gave its figures. The revision's top had its
 figures recorded the same way (setup +84.7 ps, hold +1.05 ps, 22 delay
-cells added by its ECO to T16's layout). C3 gives the verdicts of all six
-levels.
+cells added by its ECO to T16's layout), all but its power, which its
+record-only runs could not read from the revised partitions: the revised
+shard's first whole run had failed its record, and the revised link's
+whole run had been stopped. Second whole runs of both were started on the
+same build, together with the base shard's (SIGNOFF PASS, 29 checks). They
+passed every check up to their mutant draws (the link 22 checks, the shard
+24), but a first clean-clone run of both revisions had been started beside
+them, and the host ran out of memory: it killed the revised shard's draw
+(an error, not a verdict), the revised link's run, and compilers in the
+clean clone's runs, whose make was then lost with the shell that held it.
+No verdict of that attempt is kept.
+
+C3 is the base revision's half of ``make signoff`` on a clean clone of
+commit a2505bb, beside the lock folder, so that the lock check compares the
+limits: ``make -k -j3 signoff-stb_top own-checks``. The shard and the link
+give SIGNOFF PASS with 29 checks each, and the top with 30 (setup +84.7 ps,
+hold +1.05 ps, IR drop 1.489%, 209.9 mW for the whole chip, mutants 96.7%
+and 85%, coverage 100% of lines and branches). In that make the own
+checks' floorplan step ran before the layouts existed and failed to find
+them (fixed in commit 1821131); ``make own-checks`` in the same clone,
+once the layouts stood, passed: floorplan and scan targets at every level,
+scan shift of every chain (12, 16 and 73 chains), four-state runs of the RTL
+and of the netlists, and flat timing with setup +85.3 ps at SS and hold
++1.0 ps at FF (func), hold across the blocks' edges +1.5 ps. Excerpts are
+in ``runs/excerpts/*_c3.txt``.
 
 2  Records
 ==========

@@ -30,14 +30,14 @@ the base's RTL and testbench with the patch `eco/double_trigger.patch`
 test-mode reset bypass is a wrapper of kept cells whose reset crossing the
 crossing check proves, and the top routes on the closure RTL in a row
 channel raised from 10.8 to 11.88 um (record `runs/t11_top_channel.rst`).
-Run C2, `make signoff`'s base levels and own checks on a clean clone of
-commit 5550536, gave SIGNOFF PASS for the shard, the link and the top, and
-every own check passed (floorplan and scan targets, scan shift of every
-chain, four-state runs of the RTL and the netlists, flat timing at SS and
-FF in both modes). Since then the top's tree is balanced on wires
-estimated from the extraction rules and its ECO times hold on sign-off's
-extractor, which took its hold-delay cells from 1,540 to 709 with setup
-+84.7 ps and hold +1.05 ps (run T16); the partitions are unchanged. RTL
+The top's tree is now balanced on wires estimated from the extraction
+rules and its ECO times hold on sign-off's extractor, which took its
+hold-delay cells from 1,540 to 709 (run T16). The base revision is signed
+off: run C3, `make signoff`'s base levels and own checks on a clean clone
+of commit a2505bb, gives SIGNOFF PASS for the shard, the link and the top
+(setup +84.7 ps, hold +1.05 ps at the top), and every own check passes
+(floorplan and scan targets, scan shift of every chain, four-state runs of
+the RTL and the netlists, flat timing at SS and FF in both modes). RTL
 freeze is declared again at commit 3c24fcf, whose `rtl/` the base revision
 is built from.
 
@@ -47,12 +47,14 @@ the revision's testbench passes on the patched RTL. The revised shard is
 placed and routed on the base's floorplan with the base's pins (placed
 utilization 55.6%), the link keeps the base layout, and the top takes the
 revised views by an ECO on the base's routed database, which added 22
-delay cells (run D3). The revised shard passed every sign-off check but
-its record on the working build, and the link every check up to its
-mutant draw; the three levels' figures are recorded (D3). The verdicts of
-both revisions come from the clean-clone run of `make signoff` listed in
-`runs/index.rst`; until that run is listed there, the revision is not
-signed off and release 1.0 is not declared.
+delay cells (run D3). On the working build the revised shard passed every
+sign-off check but its record (since completed), and the revised link
+every check up to its mutant draw; the revised top's figures are recorded
+but for its power (open item in `signoff/pending`). No whole run of the
+revised top has been made, and no clean-clone `make signoff` of the
+revision has completed: the one attempt was lost when the host ran out of
+memory (runs/index.rst, D3). The revision is therefore **not signed off,
+and release 1.0 is not declared**.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
@@ -65,28 +67,29 @@ are in `runs/index.rst`.
 
 | Target | Limit | Base revision | Double-trigger revision |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6, top +76.2 (C2); flat +71.8 (C2) | shard +75.7, top +70.6 (flow's own extraction, run D1) |
-| Hold at FF | >= 0 ps | shard +5.6, link +4.9, top +0.53 (C2); flat +1.0 (C2) | shard +4.4, top +1.05 (flow's own, D1) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6, top +84.7 (C3); flat +85.3 (C3) | shard +97.5 (D3), link +154.6, top +84.7 (record-only runs, D3) |
+| Hold at FF | >= 0 ps | shard +5.6, link +4.9, top +1.05 (C3); flat +1.0, across the blocks' edges +1.5 (C3) | shard +4.50 (D3), link +4.9, top +1.05 (record-only runs, D3) |
 | Row loop at placement, beyond the 150 ps reserve | >= 0 ps | buy +45.0, sell +61.8 (R13's flow) | buy +72.8, sell +49.1 (D1) |
-| Updates per 1,000 cycles | >= 1,000 | 1,000 (C2) | 1,000 (D2) |
-| Child orders per 1,000 cycles | >= 1,000 | 1,000 (C2) | 1,000 (D2) |
-| Update-to-child-order latency | <= 18 cycles | 15 cycles (C2) | 15 cycles (D2) |
+| Updates per 1,000 cycles | >= 1,000 | 1,000 (C3) | 1,000 (D2) |
+| Child orders per 1,000 cycles | >= 1,000 | 1,000 (C3) | 1,000 (D2) |
+| Update-to-child-order latency | <= 18 cycles | 15 cycles (C3) | 15 cycles (D2) |
 | OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client (K2) | held in every run of the revision's bench, flagged legs included (D2) |
 | Partition utilization (cells over area less SRAMs) | 50% base, about 54% revision | shard 48.6% (R13), link 52.7% (L10) placed | shard 55.6% placed (D1) |
 | Channels between partitions | <= 12 um | 11.664 and 11.88 um (T11a) | same floorplan |
 | SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | shard 2.2% (placed, D1) |
-| Power on the workload at TT | reported | shard 42.0 mW, link 35.1 mW, whole chip 210.0 mW (C2) | not yet run |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.377% (C2) | not yet run |
-| DRC and LVS | clean | clean at every level (C2) | not yet run |
-| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (C2) | same chains |
+| Power on the workload at TT | reported | shard 42.0 mW, link 35.1 mW, whole chip 209.9 mW (C3) | shard 42.2 mW, link 35.1 mW (D3); whole chip not recorded |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.489% (C3) | shard 0.196% (D3); top not run |
+| DRC and LVS | clean | clean at every level (C3) | shard clean, link LVS clean (D3); top not run |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (C3) | same chains |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis | shard 26,482 after synthesis |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C2) | 100% / 100% at the top (M6) |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C2) | 93.3% / 85% at the top (M6) |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C3) | shard 100% / 100% (D3), 100% / 100% at the top (M6) |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C3) | shard 93.3% / 90% (D3), 93.3% / 85% at the top (M6) |
 | Top hold-delay cells | a few hundred | 709 (T16): 253 at the input ports, 337 at the clock stage (327 ends of scan shift hops), 38 at the global route, 81 in the ECO; 1,540 in T14 (record t11_top_channel) | 22 more in the revision's ECO (D3) |
 
 Weaknesses found and listed:
 
-- The top's hold is thin (+1.05 ps at sign-off, T16), and its hold repair
+- The top's hold is thin (+1.05 ps at sign-off, C3; +1.5 ps across the
+  blocks' edges in flat timing), and its hold repair
   still needs 709 delay cells: 253 at the input ports, whose minimum delays
   count from the mean register latency, and 327 scan shift hops across
   gated leaves of the tree, which the chains' stitching by location makes
@@ -96,6 +99,8 @@ Weaknesses found and listed:
   shorter than sign-off (run T15). The partitions keep the layout tool's
   extraction: on the revised shard sign-off read hold +4.50 ps where the
   flow had read +4.42 ps (D1, D3).
+- The top's static IR drop is 1.489% (C3), just under the 1.5% limit; it
+  was 1.377% on T14's layout (C2).
 - Hold slack is thin in the partitions too: +4.9 ps in the link and +5.6 ps
   in the shard.
 - The cancel scan's reset still survives the top's mutant draw (it changes
