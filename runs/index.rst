@@ -73,6 +73,8 @@ C3   stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578  
 C3   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
 C3   stb_top    sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
 C3   all        flat        +85.3     0         +1.0   --        --      --          a2505bb
+D4   stb_shard  sign-off    +97.5     0         +4.50  --        0       5,191       1cd967f
+D4   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       1cd967f
 ===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -272,6 +274,17 @@ scan shift of every chain (12, 16 and 73 chains), four-state runs of the RTL
 and of the netlists, and flat timing with setup +85.3 ps at SS and hold
 +1.0 ps at FF (func), hold across the blocks' edges +1.5 ps. Excerpts are
 in ``runs/excerpts/*_c3.txt``.
+
+D4 is the revision's partitions signed off on the working build of commit
+1cd967f, with no other run beside them: the revised shard gives SIGNOFF
+PASS with 30 checks (setup +97.5 ps, hold +4.50 ps, IR drop 0.196%,
+42.2 mW, mutants 93.3% and 90%, coverage 100% of lines and branches), and
+the revised link SIGNOFF PASS with 30 checks (setup +154.6 ps, hold
++4.9 ps, IR drop 0.200%, 35.1 mW, mutants 96.7% and 95%, coverage 95.8% of
+lines and 93.8% of branches). The revised top's power check, run alone with
+``--record`` on the same build, read their reports and recorded 210.8 mW
+for the whole chip, which closed the last open item of the revision's
+record.
 
 2  Records
 ==========

@@ -86,6 +86,7 @@ stb_top_double,exceptions,19
 stb_top_double,hold_slack_ns,0.001048
 stb_top_double,max_delays_ns,3.676
 stb_top_double,period_ns,1.176
+stb_top_double,power_mw,210.826
 stb_top_double,setup_slack_ns,0.0847
 stb_top_double,synth_cells,14654
 stb_top_double,timed_endpoints,26536
