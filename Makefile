@@ -6,6 +6,13 @@ THREADS ?= 8
 BUILD   := build
 LEVELS  := stb_shard stb_link stb_top
 
+# Cores of each whole sign-off run. Three runs side by side (make -j3) fill
+# 15 cores; with every core each, their simulator compiles together took
+# more memory than the 47 GB host has, and one was killed.
+SIGNOFF_CORES ?= 5
+# RELEASE=--release applies the release bars to the final revision's runs
+RELEASE ?=
+
 include tools/tools.mk
 
 .PHONY: all ci-flow $(foreach stage,synth floorplan gpl place views check fpcheck equiv-synth equiv-gpl early,$(addprefix $(stage)-,$(LEVELS)))
@@ -228,7 +235,7 @@ image-$(1): final-$(1)
 
 # Whole sign-off of the level as built
 signoff-$(1): gds-$(1) handoff-$(1) $$(signoff_after_$(1))
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1)
 endef
 
 # The top's levels check reads the partitions' own sign-off runs.
@@ -290,8 +297,9 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # Every level of both revisions from its RTL to GDS and through its whole
 # sign-off, with the own checks. Each top waits for its partitions' runs,
 # which its levels check reads, and the double-trigger revision builds on
-# the base's databases. Run as make -k -j4 signoff: the partitions' runs go
-# side by side, and a level that fails stops only the levels above it.
+# the base's databases. Run as make -k -j3 signoff: the partitions' runs go
+# side by side, and a level that fails stops only the levels above it. With
+# RELEASE=--release the final revision's runs are its release runs.
 .PHONY: signoff images own-checks
 signoff: signoff-stb_top own-checks signoff-double own-checks-double
 

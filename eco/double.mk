@@ -87,13 +87,13 @@ double: double-gds double-handoff
 signoff-double: signoff-stb_top_double
 
 signoff-stb_shard_double: double-shard
-	signoff run signoff/stb_shard_double.toml --out $(BUILD)/signoff/stb_shard_double
+	signoff run signoff/stb_shard_double.toml -j $(SIGNOFF_CORES) $(RELEASE) --out $(BUILD)/signoff/stb_shard_double
 
 signoff-stb_link_double: gds-stb_link handoff-stb_link double-source
-	signoff run signoff/stb_link_double.toml --out $(BUILD)/signoff/stb_link_double
+	signoff run signoff/stb_link_double.toml -j $(SIGNOFF_CORES) $(RELEASE) --out $(BUILD)/signoff/stb_link_double
 
 signoff-stb_top_double: double signoff-stb_shard_double signoff-stb_link_double
-	signoff run signoff/stb_top_double.toml --out $(BUILD)/signoff/stb_top_double
+	signoff run signoff/stb_top_double.toml -j $(SIGNOFF_CORES) $(RELEASE) --out $(BUILD)/signoff/stb_top_double
 
 REV_SCAN_TOP := $(REV)/stb_top/final/stb_top.v $(REV)/stb_shard/final/stb_shard.v $(BUILD)/stb_link/final/stb_link.v
 

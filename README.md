@@ -143,7 +143,7 @@ the testbench of the double-trigger revision on its patched RTL.
 | Command | What it does |
 |---|---|
 | `make ci` | The checks above and the revision's bench, about 20 minutes |
-| `make -k -j4 signoff` | Every level of both revisions from RTL to GDS, a whole sign-off run of each and the own checks, outside CI |
+| `make -k -j3 signoff` | Every level of both revisions from RTL to GDS, a whole sign-off run of each (5 cores each, `SIGNOFF_CORES`) and the own checks, outside CI; `RELEASE=--release` makes the final revision's runs its release runs |
 | `make own-checks`, `make own-checks-double` | Floorplan and scan targets, scan shift, four-state runs and flat timing on the built layouts of each revision |
 | `make double` | The double-trigger revision: patched sources, shard layout on the base floorplan, top ECO |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level of both revisions in `build/handoff`, with a manifest |
