@@ -6,7 +6,8 @@
 # four_state.sh OUT_DIR [rtl FILE..]
 # four_state.sh OUT_DIR netlist TOP.v [PARTITION.v..]
 # A FILE replaces the RTL file of its name. Partitions without a netlist
-# run from their RTL. Run from the repository root.
+# run from their RTL. XPROP_TB names another copy of the bench. Run from the
+# repository root.
 set -u
 [ $# -ge 1 ] || { echo "usage: four_state.sh OUT_DIR [rtl FILE..|netlist TOP.v [PART.v..]]" >&2; exit 1; }
 out=$1
@@ -88,7 +89,7 @@ netlist)
     ;;
 esac
 ls rtl/macros/*.v >> "$out/files.f"
-echo tb/stb_xprop_tb.sv >> "$out/files.f"
+echo "${XPROP_TB:-tb/stb_xprop_tb.sv}" >> "$out/files.f"
 
 # ----------------------------------------------------------------------------
 # Run
