@@ -119,7 +119,9 @@ that last exercised it (the run records list them) and its result.
      - The row SRAM output is registered, the loop runs from row register
        to row register, and SRAM delays at SS are stated as estimates.
      - placed timing of stb_shard, base revision (row loop +218.9 ps over
-       the reserve, run P2); double-trigger revision not built
+       the reserve, run P2); double-trigger revision, with the armed state
+       in the loop, +72.8 ps (buy) and +49.1 ps (sell) over the reserve at
+       placement (run D1), and its shard's whole sign-off run (C4)
    * - DR-10
      - With a skid register on ord at the top and the SRAM output register,
        one crossed trigger in a far shard took 19 cycles.
@@ -445,7 +447,9 @@ that last exercised it (the run records list them) and its result.
      - The revision's area row used the plan's first outline.
      - Low
      - Recomputed for the final outline: about 52%.
-     - Floorplan check of the revision (not yet run)
+     - Floorplan check of the revision (run C4: the revised shard fills
+       55.3% at placement, above the recomputed 52%, since its logic grew
+       23.5% where 8% was estimated; the check passes)
    * - DT-15
      - A print in the next cycle fires the armed slot only if it crosses.
      - Low

@@ -166,21 +166,24 @@ would remove them. The shift mode is given in section 7.
 
 The worst slack of each level at sign-off is given in the following table,
 setup at SS and hold at FF, with extracted wires, from the clean-clone run
-C3 (the shard's and the link's equal C2's). The double-trigger revision's
-figures are given by its sign-off runs, which have not yet passed.
+C4, whose runs of the double-trigger revision are release runs.
 
 =========================  ==========  ==========  =====  ==================
 Level                      Setup (ps)  Hold (ps)   Run    Verdict
 =========================  ==========  ==========  =====  ==================
-stb_shard                  +97.3       +5.6        C3     SIGNOFF PASS
-stb_link                   +154.6      +4.9        C3     SIGNOFF PASS
-stb_top                    +84.7       +1.05       C3     SIGNOFF PASS
-Flat, all three levels     +85.3       +1.0        C3     Pass
+stb_shard                  +97.3       +5.6        C4     SIGNOFF PASS
+stb_link                   +154.6      +4.9        C4     SIGNOFF PASS
+stb_top                    +84.7       +1.05       C4     SIGNOFF PASS
+Flat, all three levels     +85.3       +1.0        C4     Pass
+stb_shard, revision        +97.5       +4.50       C4     SIGNOFF PASS
+stb_link, revision         +154.6      +4.9        C4     SIGNOFF PASS
+stb_top, revision          +84.7       +1.05       C4     SIGNOFF PASS
+Flat, revision             +87.9       +1.0        C4     Pass
 =========================  ==========  ==========  =====  ==================
 
 The flat run times the top with every partition's netlist and wires. Its
-hold across the blocks' edges is +1.5 ps; its worst hold end lies in the
-top's own logic.
+hold across the blocks' edges is +1.5 ps in both revisions; its worst hold
+end lies in the top's own logic.
 
 4.3  Clock arrival
 ------------------
@@ -191,8 +194,9 @@ clock pin. The chip's registers that face the block must therefore see
 their clock edge at about the block's mean arrival. Otherwise the
 difference is taken from the setup or the hold budget of each port. The
 arrival of the clocks at the block's port registers, their mean as the
-sign-off command reads it on the layout of run C3, is given in the
-following table, in ps from the clock pin.
+sign-off command reads it on the top's layouts of run C4, the same to
+0.1 ps in both revisions, is given in the following table, in ps from the
+clock pin.
 
 =====  =====  =====  =====
 Clock  SS     TT     FF
@@ -314,7 +318,7 @@ flip-flop takes its scan input from the previous one's QN. Every stage
 therefore inverts, and a chain of an odd number of flip-flops inverts from
 scan_in to scan_out. The scan shift check of each build lists the length
 and polarity of every chain. A chain holds at most about 700 flip-flops,
-and in the netlists of run C3 the longest held 691. No chain
+and in the netlists of run C4 the longest held 691. No chain
 ends on a synchronizer's first stage.
 
 The block has 73 chains, allocated as the following table gives.
@@ -380,12 +384,13 @@ drops are given in the following table.
 =========  ==============  =======  =====
 Level      Static IR drop  Limit    Run
 =========  ==============  =======  =====
-stb_shard  0.196%          1.5%     C3
-stb_link   0.200%          1.5%     C3
-stb_top    1.489%          1.5%     C3
+stb_shard  0.196%          1.5%     C4
+stb_link   0.200%          1.5%     C4
+stb_top    1.489%          1.5%     C4
 =========  ==============  =======  =====
 
-The revision's drops are given by its sign-off runs.
+In the double-trigger revision the shard's drop is 0.196%, the link's
+0.200% and the top's 1.377% (run C4).
 
 8.3  Power
 ----------
@@ -397,15 +402,16 @@ following table.
 ==========================  ==========  ============  =====
 Level                       Power (mW)  SRAMs (mW)    Run
 ==========================  ==========  ============  =====
-stb_shard, each             42.0        28            C3
-stb_link                    35.1        20            C3
-Block                       209.9       132           C3
+stb_shard, each             42.0        28            C4
+stb_link                    35.1        20            C4
+Block                       210.0       132           C4
+stb_shard, each, revision   42.2        28            C4
+Block, revision             210.8       132           C4
 ==========================  ==========  ============  =====
 
 The SRAM column is the estimate included in each figure, which makes about
 two thirds of the block's power an estimate. At the kit's typical 0.7 V
-the block draws about 300 mA (run C3). The revision's power is given by
-its sign-off runs.
+the block draws about 300 mA in either revision (run C4).
 
 9  SRAMs
 ========
@@ -445,9 +451,9 @@ the Guiyang-STB interface, section 8.
 
 The weaknesses that concern integration are listed below.
 
-* Hold slack is thin at every level, with +5.6 ps in the shard, +4.9 ps in
-  the link and +1.05 ps in the top, and +1.0 ps in the flat run, +1.5 ps
-  across the blocks' edges (run C3).
+* Hold slack is thin at every level, with +5.6 ps in the shard (+4.50 ps
+  in the revision's), +4.9 ps in the link and +1.05 ps in the top, and
+  +1.0 ps in the flat run, +1.5 ps across the blocks' edges (run C4).
 * Scan does not test the reset synchronizers' outputs (section 7).
 * One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes
@@ -472,6 +478,6 @@ The double-trigger revision adds the following.
 * The armed state of a flagged trigger reaches no port or register, and
   only a scan shift reads it.
 * The revision's shard has 23.5% more cells after synthesis than the
-  base's, against the 8% that the specification estimated, and fills 55.6%
-  of its outline at placement (run D1). Its row loop keeps +72.8 ps (buy)
+  base's, against the 8% that the specification estimated, and fills 55.3%
+  of its outline at placement (run C4). Its row loop keeps +72.8 ps (buy)
   and +49.1 ps (sell) beyond the base's 150 ps reserve at placement.

@@ -16,66 +16,74 @@ estimated wires and ideal clocks; routed figures are sign-off's, from
 extracted parasitics. Overflow is the global router's count of edges over
 capacity. The commit is that of the RTL and scripts the run used.
 
-===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
-Run  Level      Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Area (um2)  Commit
-===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
-S1   stb_shard  synthesis   -38.5     --        --     --        --      9,302       9266774
-P1   stb_shard  placement   +29.7     0         --     --        --      --          (tree)
-P1   stb_link   placement   +20.6     0         --     --        --      --          (tree)
-P1   stb_top    placement   +27.8     0         --     --        --      --          (tree)
-P2   stb_shard  placement   +14.4     0         --     --        --      4,161       9266774
-P2   stb_link   placement   +132.1    0         --     --        --      5,623       9266774
-P2   stb_top    placement   -26.1     -184.2    --     --        --      2,688       9266774
-R3   stb_shard  route       +87.4     0         +4.6   152       0       4,991       (tree)
-L1   stb_link   route       +143.3    0         +5.2   0         0       6,083       (tree)
-T1   stb_top    global rt.  +100.2    0         +5.1   28,977    --      --          (tree)
-R7   stb_shard  sign-off    +114.8    0         +5.1   68        0       4,509       8a3ddc8
-L3   stb_link   sign-off    +188.7    0         +4.4   0         0       6,091       8a3ddc8
-T2   stb_top    global rt.  +154.4    0         +5.1   42,034    --      2,792       8a3ddc8
-T3   stb_top    global rt.  +20.5     --        -63.1  17,962    --      --          09a734a
-T4   stb_top    global rt.  +111.7    --        +5.8   5,723     --      --          c85d574
-R8   stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       67874c3
-L4   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       67874c3
-R10  stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       b4fda08
-L6   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       c85d574
-L8   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       72cfcaf
-T5   stb_top    route       --        --        --     508       22,791  --          (tree)
-T6   stb_top    route       +36.0     0         +5.5   --        6       --          (tree)
-T7   stb_top    route       +83.9     0         +2.8   1,308     0       3,422       bdb65fb
-R11  stb_shard  sign-off    +113.2    0         +4.8   72        0       4,473       437dd0d
-L9   stb_link   sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
-T8   stb_top    sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
-F1   all        flat        +103.4    0         +4.0   --        --      --          95e80fa
-T9   stb_top    sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
-R12  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
-L10  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
-R13  stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
-T10d stb_top    route       +48.9     --        +4.2   1,991     65      --          3c24fcf
-T10f stb_top    route       +44.5     --        +4.2   1,962     26      --          3c24fcf
-T11a stb_top    route       +118.0    --        +2.96  1,211     0       --          7666a29
-T12  stb_top    sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
-L11  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
-T13  stb_top    sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
-L12  stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
-T14  stb_top    sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
-C2   stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       5550536
-C2   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       5550536
-C2   stb_top    sign-off    +76.2     0         +0.53  --        0       3,355       5550536
-C2   all        flat        +71.8     0         +1.0   --        --      --          5550536
-D1   stb_shard  route       +75.7     --        +4.42  --        0       --          d98689a
-D1   stb_top    ECO         +70.6     --        +1.05  --        --      3,355       d98689a
-T15  stb_top    sign-off    --        --        -4.11  --        --      --          ee78b8c
-T16  stb_top    sign-off    +84.7     0         +1.05  --        --      3,255       029b036
-D3   stb_shard  sign-off    +97.5     0         +4.50  --        0       5,191       029b036
-D3   stb_link   sign-off    +154.6    0         +4.9   0         --      6,147       029b036
-D3   stb_top    sign-off    +84.7     0         +1.05  --        --      3,256       029b036
-C3   stb_shard  sign-off    +97.3     0         +5.6   --        0       4,578       a2505bb
-C3   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
-C3   stb_top    sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
-C3   all        flat        +85.3     0         +1.0   --        --      --          a2505bb
-D4   stb_shard  sign-off    +97.5     0         +4.50  --        0       5,191       1cd967f
-D4   stb_link   sign-off    +154.6    0         +4.9   0         0       6,147       1cd967f
-===  =========  ==========  ========  ========  =====  ========  ======  ==========  =======
+===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
+Run  Level             Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Area (um2)  Commit
+===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
+S1   stb_shard         synthesis   -38.5     --        --     --        --      9,302       9266774
+P1   stb_shard         placement   +29.7     0         --     --        --      --          (tree)
+P1   stb_link          placement   +20.6     0         --     --        --      --          (tree)
+P1   stb_top           placement   +27.8     0         --     --        --      --          (tree)
+P2   stb_shard         placement   +14.4     0         --     --        --      4,161       9266774
+P2   stb_link          placement   +132.1    0         --     --        --      5,623       9266774
+P2   stb_top           placement   -26.1     -184.2    --     --        --      2,688       9266774
+R3   stb_shard         route       +87.4     0         +4.6   152       0       4,991       (tree)
+L1   stb_link          route       +143.3    0         +5.2   0         0       6,083       (tree)
+T1   stb_top           global rt.  +100.2    0         +5.1   28,977    --      --          (tree)
+R7   stb_shard         sign-off    +114.8    0         +5.1   68        0       4,509       8a3ddc8
+L3   stb_link          sign-off    +188.7    0         +4.4   0         0       6,091       8a3ddc8
+T2   stb_top           global rt.  +154.4    0         +5.1   42,034    --      2,792       8a3ddc8
+T3   stb_top           global rt.  +20.5     --        -63.1  17,962    --      --          09a734a
+T4   stb_top           global rt.  +111.7    --        +5.8   5,723     --      --          c85d574
+R8   stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       67874c3
+L4   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       67874c3
+R10  stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       b4fda08
+L6   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       c85d574
+L8   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       72cfcaf
+T5   stb_top           route       --        --        --     508       22,791  --          (tree)
+T6   stb_top           route       +36.0     0         +5.5   --        6       --          (tree)
+T7   stb_top           route       +83.9     0         +2.8   1,308     0       3,422       bdb65fb
+R11  stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       437dd0d
+L9   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
+T8   stb_top           sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
+F1   all               flat        +103.4    0         +4.0   --        --      --          95e80fa
+T9   stb_top           sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
+R12  stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
+L10  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
+R13  stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
+T10d stb_top           route       +48.9     --        +4.2   1,991     65      --          3c24fcf
+T10f stb_top           route       +44.5     --        +4.2   1,962     26      --          3c24fcf
+T11a stb_top           route       +118.0    --        +2.96  1,211     0       --          7666a29
+T12  stb_top           sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
+L11  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
+T13  stb_top           sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
+L12  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
+T14  stb_top           sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
+C2   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       5550536
+C2   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       5550536
+C2   stb_top           sign-off    +76.2     0         +0.53  --        0       3,355       5550536
+C2   all               flat        +71.8     0         +1.0   --        --      --          5550536
+D1   stb_shard         route       +75.7     --        +4.42  --        0       --          d98689a
+D1   stb_top           ECO         +70.6     --        +1.05  --        --      3,355       d98689a
+T15  stb_top           sign-off    --        --        -4.11  --        --      --          ee78b8c
+T16  stb_top           sign-off    +84.7     0         +1.05  --        --      3,255       029b036
+D3   stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       029b036
+D3   stb_link          sign-off    +154.6    0         +4.9   0         --      6,147       029b036
+D3   stb_top           sign-off    +84.7     0         +1.05  --        --      3,256       029b036
+C3   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       a2505bb
+C3   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
+C3   stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
+C3   all               flat        +85.3     0         +1.0   --        --      --          a2505bb
+D4   stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       1cd967f
+D4   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       1cd967f
+C4   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       e213974
+C4   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       e213974
+C4   stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       e213974
+C4   all               flat        +85.3     0         +1.0   --        --      --          e213974
+C4   stb_shard_double  release     +97.5     0         +4.50  --        0       5,191       e213974
+C4   stb_link_double   release     +154.6    0         +4.9   0         0       6,147       e213974
+C4   stb_top_double    release     +84.7     0         +1.05  --        0       3,256       e213974
+C4   all (revision)    flat        +87.9     0         +1.0   --        --      --          e213974
+===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
 and its area includes the four SRAMs. Runs P1, R3, L1 and T1 used the
@@ -284,7 +292,51 @@ the revised link SIGNOFF PASS with 30 checks (setup +154.6 ps, hold
 lines and 93.8% of branches). The revised top's power check, run alone with
 ``--record`` on the same build, read their reports and recorded 210.8 mW
 for the whole chip, which closed the last open item of the revision's
-record.
+record. A whole run of the revised top on the same build then passed
+19 checks (lock, size, structure, equiv, placement, crossings, parasitics,
+electrical, slack, corners, frozen, design, rtl, constrained, clocks,
+exceptions, sdc, grid and lvs) and was stopped, to keep the host's memory,
+when the first clean-clone attempt below started; C4 gives its verdict.
+
+C4 is ``make -k -j3 signoff RELEASE=--release`` on a clean clone of commit
+e213974 beside the lock folder, with an empty home folder, and nothing else
+running on the host: every level of both revisions built from the RTL, a
+whole sign-off run of each at 5 cores, and the own checks of both
+revisions. The revision's three runs are ``signoff run --release`` (stage
+"release" in the table), which runs every check. All six runs give SIGNOFF
+PASS: the base shard and link with 29 checks each and the base top with 30
+(setup +84.7 ps, hold +1.05 ps, IR drop 1.489%, 210.0 mW for the whole
+chip, mutants 96.7% and 85%, coverage 100% of lines and branches); the
+revised shard and link with 30 each, the frozen check passing on pins, pin
+order and outline (revised shard: setup +97.5 ps, hold +4.50 ps, IR drop
+0.196%, 42.2 mW, mutants 93.3% and 90%, coverage 100%; revised link: setup
++154.6 ps, hold +4.9 ps, 35.1 mW, mutants 96.7% and 95%, coverage 95.8% of
+lines and 93.8% of branches); and the revised top with 31, its levels
+check reading the revised partitions' passing reports (setup +84.7 ps,
+hold +1.05 ps, IR drop 1.377%, 210.8 mW for the whole chip, mutants 96.7%
+and 85%, coverage 100% of lines and branches). The top's DRC check ran its
+deck on 216 of the die's 1,080 windows, as the command draws them. The
+revision's ECO added 22 hold-delay cells to the base top's routed
+database. The own checks passed for both revisions: floorplan and scan
+targets (revised shard 55.3% placed and 59.6% routed, SLVT 3.1% placed, 12
+chains of at most 578 flops), scan shift of every chain, four-state runs of
+the RTL and the netlists, and flat timing: base setup +85.3 ps at SS and
+hold +1.0 ps at FF (func), revision +87.9 ps and +1.0 ps, hold across the
+blocks' edges +1.5 ps in both. The make took 4 hours 3 minutes and exited
+0. Excerpts are in ``runs/excerpts/*_c4.txt``.
+
+Three earlier clean-clone attempts at the same make reached no verdict at
+every level, and none of their figures is used. The first, at every core
+for each of three side-by-side runs, had a simulator compile killed by the
+host for want of memory, after which whole runs under make were given 5
+cores each (commit d855689). The second was stopped when the revision's
+four-state run failed in the working build: the base's four-state bench
+left the flag of its placements unknown, which the base ignores and the
+revision reads, so the revision's market stop released no child order; the
+revision's patch now drives the flag in that bench (commit e213974). The
+third, on e213974, had given SIGNOFF PASS for the base shard and link when
+the host was restarted and every run died with it; C4 is its repeat, with
+a 24 GB swap file on the host.
 
 2  Records
 ==========

@@ -33,8 +33,8 @@ channel raised from 10.8 to 11.88 um (record `runs/t11_top_channel.rst`).
 The top's tree is now balanced on wires estimated from the extraction
 rules and its ECO times hold on sign-off's extractor, which took its
 hold-delay cells from 1,540 to 709 (run T16). The base revision is signed
-off: run C3, `make signoff`'s base levels and own checks on a clean clone
-of commit a2505bb, gives SIGNOFF PASS for the shard, the link and the top
+off: run C4, `make -k -j3 signoff RELEASE=--release` on a clean clone of
+commit e213974, gives SIGNOFF PASS for the shard, the link and the top
 (setup +84.7 ps, hold +1.05 ps at the top), and every own check passes
 (floorplan and scan targets, scan shift of every chain, four-state runs of
 the RTL and the netlists, flat timing at SS and FF in both modes). RTL
@@ -42,19 +42,22 @@ freeze is declared again at commit 3c24fcf, whose `rtl/` the base revision
 is built from.
 
 **Double-trigger revision.** The patch, its tests (the double run, folded
-into sides as `sides+double`) and the interface's flagged rules are in, and
-the revision's testbench passes on the patched RTL. The revised shard is
-placed and routed on the base's floorplan with the base's pins (placed
-utilization 55.6%), the link keeps the base layout, and the top takes the
-revised views by an ECO on the base's routed database, which added 22
-delay cells (run D3). On the working build the revised shard passed every
-sign-off check but its record (since completed), and the revised link
-every check up to its mutant draw; the revised top's figures are recorded
-but for its power (open item in `signoff/pending`). No whole run of the
-revised top has been made, and no clean-clone `make signoff` of the
-revision has completed: the one attempt was lost when the host ran out of
-memory (runs/index.rst, D3). The revision is therefore **not signed off,
-and release 1.0 is not declared**.
+into sides as `sides+double`) and the interface's flagged rules are in. The
+revised shard is placed and routed on the base's floorplan with the base's
+pins (placed utilization 55.3%, run C4), the link keeps the base layout,
+and the top takes the revised views by an ECO on the base's routed
+database, which adds 22 delay cells. The revision is signed off in the
+same run C4: its shard, link and top give SIGNOFF PASS as release runs
+(`signoff run --release`, which runs every check, under make with
+`RELEASE=--release`), the frozen check passing on pins, pin order and
+outline at every level, and every own check passes on the revision.
+
+**Release 1.0** is declared on commit e213974 with run C4: its clean-clone
+`make signoff` gives SIGNOFF PASS at every level of both revisions, the
+double-trigger revision's three runs are its release runs, and every own
+check of both revisions passes. Excerpts of the six verdicts and of both
+flat timing runs are in `runs/excerpts/*_c4.txt`. No target is missed and
+`signoff/pending` holds no open item.
 
 The partition outlines are final: the shard is 120.96 x 120.96 um
 (14,631 um2) and the link 120.96 x 112.32 um (13,586 um2), and the top is
@@ -67,28 +70,28 @@ are in `runs/index.rst`.
 
 | Target | Limit | Base revision | Double-trigger revision |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6, top +84.7 (C3); flat +85.3 (C3) | shard +97.5 (D3), link +154.6, top +84.7 (record-only runs, D3) |
-| Hold at FF | >= 0 ps | shard +5.6, link +4.9, top +1.05 (C3); flat +1.0, across the blocks' edges +1.5 (C3) | shard +4.50 (D3), link +4.9, top +1.05 (record-only runs, D3) |
+| Setup at SS, 5% OCV, 35 ps uncertainty | >= 0 ps | shard +97.3, link +154.6, top +84.7; flat +85.3 (C4) | shard +97.5, link +154.6, top +84.7; flat +87.9 (C4) |
+| Hold at FF | >= 0 ps | shard +5.6, link +4.9, top +1.05; flat +1.0, across the blocks' edges +1.5 (C4) | shard +4.50, link +4.9, top +1.05; flat +1.0, across the blocks' edges +1.5 (C4) |
 | Row loop at placement, beyond the 150 ps reserve | >= 0 ps | buy +45.0, sell +61.8 (R13's flow) | buy +72.8, sell +49.1 (D1) |
-| Updates per 1,000 cycles | >= 1,000 | 1,000 (C3) | 1,000 (D2) |
-| Child orders per 1,000 cycles | >= 1,000 | 1,000 (C3) | 1,000 (D2) |
-| Update-to-child-order latency | <= 18 cycles | 15 cycles (C3) | 15 cycles (D2) |
-| OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client (K2) | held in every run of the revision's bench, flagged legs included (D2) |
-| Partition utilization (cells over area less SRAMs) | 50% base, about 54% revision | shard 48.6% (R13), link 52.7% (L10) placed | shard 55.6% placed (D1) |
+| Updates per 1,000 cycles | >= 1,000 | 1,000 (C4) | 1,000 (C4) |
+| Child orders per 1,000 cycles | >= 1,000 | 1,000 (C4) | 1,000 (C4) |
+| Update-to-child-order latency | <= 18 cycles | 15 cycles (C4) | 15 cycles (C4) |
+| OCO: no group lifetime releases both legs | never, for any client | held in every run; both Murphi models pass with a free client (K2) | held in every run of the revision's bench, flagged legs included (C4) |
+| Partition utilization (cells over area less SRAMs) | 50% base, about 54% revision | shard 48.6%, link 52.7% placed (C4) | shard 55.3% placed (C4) |
 | Channels between partitions | <= 12 um | 11.664 and 11.88 um (T11a) | same floorplan |
-| SLVT share | <= 35% | shard 3.1%, link 5.8% (placed) | shard 2.2% (placed, D1) |
-| Power on the workload at TT | reported | shard 42.0 mW, link 35.1 mW, whole chip 209.9 mW (C3) | shard 42.2 mW, link 35.1 mW (D3); whole chip not recorded |
-| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.489% (C3) | shard 0.196% (D3); top not run |
-| DRC and LVS | clean | clean at every level (C3) | shard clean, link LVS clean (D3); top not run |
-| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (C3) | same chains |
-| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis | shard 26,482 after synthesis |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C3) | shard 100% / 100% (D3), 100% / 100% at the top (M6) |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C3) | shard 93.3% / 90% (D3), 93.3% / 85% at the top (M6) |
-| Top hold-delay cells | a few hundred | 709 (T16): 253 at the input ports, 337 at the clock stage (327 ends of scan shift hops), 38 at the global route, 81 in the ECO; 1,540 in T14 (record t11_top_channel) | 22 more in the revision's ECO (D3) |
+| SLVT share | <= 35% | shard 3.1%, link 5.8% placed (C4) | shard 3.1% placed (C4) |
+| Power on the workload at TT | reported | shard 42.0 mW, link 35.1 mW, whole chip 210.0 mW (C4) | shard 42.2 mW, link 35.1 mW, whole chip 210.8 mW (C4) |
+| Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 1.489% (C4) | shard 0.196%, link 0.200%, top 1.377% (C4) |
+| DRC and LVS | clean | clean at every level (C4) | clean at every level (C4) |
+| Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (C4) | same chains; revised shard's longest 578 flops (C4) |
+| Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,654 after synthesis (C4) | shard 26,478 after synthesis (C4) |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C4) | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (C4) |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (C4) | shard 93.3% / 90%, link 96.7% / 95%, top 96.7% / 85% (C4) |
+| Top hold-delay cells | a few hundred | 709 (T16): 253 at the input ports, 337 at the clock stage (327 ends of scan shift hops), 38 at the global route, 81 in the ECO; 1,540 in T14 (record t11_top_channel) | 22 more in the revision's ECO (C4) |
 
 Weaknesses found and listed:
 
-- The top's hold is thin (+1.05 ps at sign-off, C3; +1.5 ps across the
+- The top's hold is thin (+1.05 ps at sign-off, C4; +1.5 ps across the
   blocks' edges in flat timing), and its hold repair
   still needs 709 delay cells: 253 at the input ports, whose minimum delays
   count from the mean register latency, and 327 scan shift hops across
@@ -98,9 +101,10 @@ Weaknesses found and listed:
   layout tool's own extraction read the top's clock paths up to 7 ps
   shorter than sign-off (run T15). The partitions keep the layout tool's
   extraction: on the revised shard sign-off read hold +4.50 ps where the
-  flow had read +4.42 ps (D1, D3).
-- The top's static IR drop is 1.489% (C3), just under the 1.5% limit; it
-  was 1.377% on T14's layout (C2).
+  flow had read +4.42 ps (D1, C4).
+- The top's static IR drop is 1.489% (C4), just under the 1.5% limit; it
+  was 1.377% on T14's layout (C2), and is 1.377% on the revision's top
+  (C4).
 - Hold slack is thin in the partitions too: +4.9 ps in the link and +5.6 ps
   in the shard.
 - The cancel scan's reset still survives the top's mutant draw (it changes
@@ -124,11 +128,11 @@ Weaknesses found and listed:
 - The hand-off's SPEF is one extraction for every corner, since the kit has
   one set of extraction rules, and the SRAMs are empty cells in the GDS.
 - Revision: the shard's logic grew 23.5% after synthesis, against the 8%
-  that the specification estimated, and fills 55.6% of its outline. A print
-  that arms or disarms costs a write-back (specification, section 12.4).
-  The race between a client cancel and the print that would fire an armed
-  trigger is not tested, and each shard's rows see 32 of the 128 fire
-  patterns (all 128 over the four shards).
+  that the specification estimated, and fills 55.3% of its outline at
+  placement (C4). A print that arms or disarms costs a write-back
+  (specification, section 12.4). The race between a client cancel and the
+  print that would fire an armed trigger is not tested, and each shard's
+  rows see 32 of the 128 fire patterns (all 128 over the four shards).
 
 ## Building and testing
 
