@@ -146,7 +146,7 @@ the testbench of the double-trigger revision on its patched RTL.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above and the revision's bench, about 20 minutes |
+| `make ci` | The checks above and the revision's bench, 48 minutes by `.ci/run` on a clean clone of commit 243538c with an empty home folder |
 | `make -k -j3 signoff` | Every level of both revisions from RTL to GDS, a whole sign-off run of each (5 cores each, `SIGNOFF_CORES`) and the own checks, outside CI; `RELEASE=--release` makes the final revision's runs its release runs |
 | `make own-checks`, `make own-checks-double` | Floorplan and scan targets, scan shift, four-state runs and flat timing on the built layouts of each revision |
 | `make double` | The double-trigger revision: patched sources, shard layout on the base floorplan, top ECO |
