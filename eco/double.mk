@@ -12,7 +12,7 @@ REV_SOURCE   := $(REV)/source/
 REV_PATCH    := eco/double_trigger.patch
 REV_ORIGINAL := $(sort $(shell find rtl tb -type f))
 
-.PHONY: double-source double-base double-shard double-top double-gds double-handoff double \
+.PHONY: double-source double-base double-shard double-synth-top double-top double-gds double-handoff double \
         signoff-double signoff-stb_shard_double signoff-stb_link_double signoff-stb_top_double \
         scan-double flat-timing-double xprop-double own-checks-double
 
@@ -48,6 +48,12 @@ double-shard: double-source double-base
 # Top
 # ----------------------------------------------------------------------------
 
+# The revised top differs from the base's RTL in the ID's revision field,
+# which its ECO sets in metal. Its synthesis is the reference that sign-off
+# proves the ECO's netlist against.
+double-synth-top: double-source
+	$(MAKE) --no-print-directory BUILD=$(REV) SOURCE=$(REV_SOURCE) synth-stb_top
+
 REV_VIEWS  := VIEWS_stb_shard=$(REV)/stb_shard/handoff
 REV_TOP_IN := $(BUILD)/stb_top/final/stb_top.odb flow/stb_top/revision.tcl $(LAYOUT_IN_stb_top) \
               $(foreach corner,SS TT FF,$(REV)/stb_shard/handoff/stb_shard_$(corner).lib) \
@@ -76,7 +82,7 @@ double-handoff: double-top
 	      $(call layout,flow/common/handoff.tcl,$(REV)/stb_top/handoff/$$corner.log) || exit 1; \
 	  done)
 
-double: double-gds double-handoff
+double: double-gds double-handoff double-synth-top
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks
@@ -124,5 +130,5 @@ flat-timing-double: double
 # revision's netlists, with the patched bench, which drives the flag
 xprop-double: double-source double
 	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/rtl,rtl $(wildcard $(REV_SOURCE)rtl/shard/*.v))
-	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/netlist,netlist $(BUILD)/stb_top/synth/stb_top.v \
+	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/netlist,netlist $(REV)/stb_top/synth/stb_top.v \
 	  $(REV)/stb_shard/final/stb_shard.v $(BUILD)/stb_link/final/stb_link.v)

@@ -7,7 +7,7 @@ design  = "designs/stb_top_double.json"
 patience = 3
 
 [files]
-synth = "build/stb_top/synth/stb_top.v"
+synth = "build/double/stb_top/synth/stb_top.v"
 def   = "build/double/stb_top/final/stb_top.def"
 gds   = "build/double/stb_top/final/stb_top.gds"
 

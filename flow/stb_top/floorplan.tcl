@@ -6,10 +6,15 @@ source flow/stb_top/setup.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 
 read_verilog $build_dir/synth/$level.v
 link_design $level
 read_constraints $level
+
+# The ID's revision ties stay as drawn, so that a metal-only change can
+# move a bit to the other cell of its pair.
+keep_cells u_bus.u_revision.*
 
 # ----------------------------------------------------------------------------
 # Outline and rows

@@ -26,7 +26,19 @@ module stb_top_bus (
     input  wire [31:0] core_read_data
 );
 
-    localparam [31:0] ID_VALUE = 32'h5354_4201;
+    localparam [23:0] ID_PRODUCT = 24'h5354_42;
+
+    // ------------------------------------------------------------------------
+    // Revision field of ID
+    // ------------------------------------------------------------------------
+
+    wire [7:0] revision;
+
+    stb_revision_ties #(
+        .VALUE (8'h01)
+    ) u_revision (
+        .revision (revision)
+    );
 
     // ------------------------------------------------------------------------
     // Crossings from the core
@@ -93,7 +105,7 @@ module stb_top_bus (
             end else if (take_core) begin
                 hreadyout <= 1'b0;
             end else if (start && !hwrite) begin
-                hrdata <= ID_VALUE;
+                hrdata <= {ID_PRODUCT, revision};
             end
         end
     end
