@@ -145,6 +145,35 @@ proc shape_obstructions {lef outline top_layer} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare cells and the ID's revision ties, by name, cell and place in um, for
+# a metal-only change
+proc write_spare_list {path} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] && ![string match u_bus.u_revision.* $name]} continue
+        lassign [$inst getLocation] x y
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [[$iterm getNet] getName] }
+        }
+        lappend rows [format "%-32s %-22s %9.3f %9.3f %-3s %s" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] \
+            [expr {$net eq "" ? "open" : $net}]]
+    }
+    set handle [open $path w]
+    puts $handle [format "# %-30s %-22s %9s %9s %-3s %s" name cell x y orient output]
+    puts $handle [join [lsort -dictionary $rows] "\n"]
+    close $handle
+    puts "write_spare_list: [llength $rows] cells in $path"
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
@@ -155,6 +184,7 @@ if {$corner eq "SS"} {
     set outline [expr {[info exists die_outline] ? $die_outline : [list 0 0 $die_width 0 $die_width $die_height 0 $die_height]}]
     shape_obstructions $views/$level.lef $outline $max_layer
     write_sdc $views/$level.sdc
+    write_spare_list $views/${level}_spares.txt
 }
 
 # One corner a session, so that no view takes another corner's delays

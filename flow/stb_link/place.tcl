@@ -5,6 +5,7 @@
 source flow/stb_link/setup.tcl
 source flow/common/scan.tcl
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 
 set stage $::env(STAGE)
 
@@ -43,10 +44,15 @@ if {$stage eq "place"} {
     read_constraints $level
     set_routing_layers -signal $min_layer-$max_layer
 
+    # Spares go in after the chains are stitched, so that no chain takes
+    # them, and before the tree, which takes their flops as sinks.
+    insert_spare_cells $spare_pitch $spare_reach clk
+
     estimate_parasitics -placement
     repair_design
     detailed_placement
     optimize_mirroring
+    fix_spare_cells
     check_placement -verbose
 
     estimate_parasitics -placement

@@ -59,3 +59,9 @@ set max_layer M6
 
 set place_density 0.60
 set scan_band     4.32
+
+# Spare clusters of 15 cells, about 1% of the final cells, with every
+# register within 25 um of one
+set spare_pitch   22.0
+set spare_reach   25.0
+

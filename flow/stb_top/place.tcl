@@ -5,6 +5,7 @@
 source flow/stb_top/setup.tcl
 source flow/common/scan.tcl
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 
 set stage $::env(STAGE)
 
@@ -45,6 +46,10 @@ if {$stage eq "place"} {
     read_constraints $level
     set_routing_layers -signal $min_layer-$max_layer
 
+    # Spares go in after the chains are stitched, so that no chain takes
+    # them, and before the tree, which takes their flops as sinks.
+    insert_spare_cells $spare_pitch $spare_reach clk
+
     # test_mode is held by case analysis, and port buffering and repair would
     # leave its net with every load on the port's driver.
     estimate_parasitics -placement
@@ -53,6 +58,7 @@ if {$stage eq "place"} {
     set_case_analysis 0 [get_ports test_mode]
     detailed_placement
     optimize_mirroring
+    fix_spare_cells
     check_placement -verbose
 
     estimate_parasitics -placement

@@ -141,6 +141,12 @@ set upper_adjustment 0.10
 set place_density 0.55
 set scan_band     4.32
 
+# Spare clusters of 15 cells along the channels and margins, with every
+# register within 25 um of one
+set spare_pitch   40.0
+set spare_reach   25.0
+
+
 # ----------------------------------------------------------------------------
 # Extraction for the ECO stages
 # ----------------------------------------------------------------------------
