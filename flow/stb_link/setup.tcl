@@ -67,3 +67,5 @@ set scan_band     4.32
 set spare_pitch   20.0
 set spare_reach   25.0
 
+# Busiest region for decap: admission, the merge and the control lane
+set busy_modules  {u_merge.* u_control.*}

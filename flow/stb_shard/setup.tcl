@@ -65,3 +65,5 @@ set scan_band     4.32
 set spare_pitch   22.0
 set spare_reach   25.0
 
+# Busiest region for decap: the row compare and write-back
+set busy_modules  {u_pipe.*}

@@ -74,6 +74,8 @@ if {$stage eq "route"} {
     estimate_from_rules
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
+    insert_decap_cells $busy_modules
+
     detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer $min_layer \
         -top_routing_layer $max_layer -verbose 1
     check_antennas -report_file $build_dir/route/antenna.rpt

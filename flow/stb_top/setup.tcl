@@ -146,6 +146,8 @@ set scan_band     4.32
 set spare_pitch   40.0
 set spare_reach   25.0
 
+# Busiest region for decap: the ingress queues and the router
+set busy_modules  {u_ingress.* u_router.*}
 
 # ----------------------------------------------------------------------------
 # Extraction for the ECO stages
