@@ -23,6 +23,7 @@
     "top": "stb_top_tb",
     "files": [
       "rtl/lib/stb_reset_bypass.v",
+      "rtl/lib/stb_revision_ties.v",
       "rtl/lib/stb_ram_row.v",
       "rtl/lib/stb_ram_store.v",
       "rtl/shard/*.v",

@@ -23,6 +23,7 @@
     "top": "stb_top_tb",
     "files": [
       "build/double/source/rtl/lib/stb_reset_bypass.v",
+      "build/double/source/rtl/lib/stb_revision_ties.v",
       "build/double/source/rtl/lib/stb_ram_row.v",
       "build/double/source/rtl/lib/stb_ram_store.v",
       "build/double/source/rtl/shard/*.v",

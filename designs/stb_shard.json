@@ -24,6 +24,7 @@
     "top": "stb_top_tb",
     "files": [
       "rtl/lib/stb_reset_bypass.v",
+      "rtl/lib/stb_revision_ties.v",
       "rtl/lib/stb_ram_group.v",
       "rtl/link/*.v",
       "rtl/top/*.v",

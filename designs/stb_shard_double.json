@@ -24,6 +24,7 @@
     "top": "stb_top_tb",
     "files": [
       "build/double/source/rtl/lib/stb_reset_bypass.v",
+      "build/double/source/rtl/lib/stb_revision_ties.v",
       "build/double/source/rtl/lib/stb_ram_group.v",
       "build/double/source/rtl/link/*.v",
       "build/double/source/rtl/top/*.v",
