@@ -19,8 +19,9 @@ The two Murphi models found OC-11 to OC-13 in the same change. The
 double-trigger change was reviewed in the specification before its RTL, by
 working its rules through the pipeline, the index queue, the commands and
 the OCO lifecycle (DT-1 to DT-9), and then by a fresh reviewer given only
-the interface, the specification and the change (DT-10 to DT-15). Every
-finding below
+the interface, the specification and the change (DT-10 to DT-15). Release
+1.0 was reviewed for tapeout by reading its flow scripts, integration
+notes and run records (RV-1 to RV-5). Every finding below
 has a failing case that was worked through, and every fix is part of the
 plan, the Guiyang-STB interface and the Guiyang-STB specification. Later
 work that changes the architecture is reviewed the same way and added here.
@@ -427,10 +428,9 @@ that last exercised it (the run records list them) and its result.
      - The interface gives no flagged rule and the ID register does not
        change, so a client cannot tell which behaviour a part has.
      - Medium
-     - The interface states the flagged rules for the revision. The ID is
-       kept, because the revision must keep the base's top and pins, so
-       chip integration tells the revisions apart.
-     - Interface, sections 3 and 4
+     - The interface states the flagged rules for the revision. The ID
+       register's revision field tells the revisions apart (RV-3).
+     - Interface, sections 3, 4 and 8
    * - DT-12
      - Under a CLOSE of a group that has not released, a flagged leg that
        fires before its cancel gives the group's child order, not an
@@ -455,6 +455,32 @@ that last exercised it (the run records list them) and its result.
      - Low
      - Reworded in section 12.2.
      - double run (a disarm-only print followed by a crossing print)
-
+   * - RV-1
+     - No level holds a spare gate or flop, so a fault found after the
+       masks are made can be mended only by a full respin.
+     - High
+     - Clusters of 15 spare cells at every level of both revisions, with
+       every register within 25 um of one (specification, section 9.5).
+       The hand-off lists them by name, cell and place.
+     - Floorplan check of both revisions, which judges each cluster's mix,
+       the reach and the share (run E1: 0.69% to 1.94% of the cells,
+       farthest register 24.0 um)
+   * - RV-2
+     - The rows are filled with filler only, so a block of 210 mW at
+       850 MHz has no on-die decoupling but the cells' own.
+     - Medium
+     - Decap before detailed routing, beside the clock tree, in each
+       level's busiest region and in half of the other gaps (section 9.5).
+     - Routing, DRC and LVS checks of every level with the decap in (run
+       E1: 38.3% to 50.9% of the free row area)
+   * - RV-3
+     - The ID register reads 0x5354_4201 in both revisions, so software
+       cannot see whether the double-trigger option is present.
+     - Medium
+     - A revision field in ID bits 7:0 (0x01 base, 0x02 revision), driven
+       by a kept tie pair per bit and set in metal by the revision's top
+       ECO (section 12.5).
+     - ID reads of both benches, and the rtl and equiv checks of the
+       revision's top on its ECO netlist
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

@@ -34,15 +34,16 @@ Level       Differs in the revision                 Shared with the base
 stb_shard   GDS, netlist, SPEF, Liberty, timing     Outline and pins of the
             and power                               LEF, SRAM places, SDC
 stb_link    Nothing                                 Every file
-stb_top     GDS, netlist, SPEF, Liberty, timing     Outline and pins of the
-            and power                               LEF, partition places,
-                                                    grid, SDC
+stb_top     GDS, netlist, SPEF, Liberty, timing,    Outline and pins of the
+            power and the ID's revision ties        LEF, partition places,
+                                                    grid, spares, SDC
 ==========  ======================================  ==========================
 
-The ID register reads 0x5354_4201 in both revisions, and the chip must tell
-them apart by its own means. The base revision stores the command's flag
-bit and ignores it, and the revision makes a flagged trigger of every
-placement with flag = 1.
+The ID register reads 0x5354_4201 in the base revision and 0x5354_4202 in
+the double-trigger revision, whose top sets the revision field in metal
+(section 2.4). The base revision stores the command's flag bit and ignores
+it, and the revision makes a flagged trigger of every placement with
+flag = 1.
 
 2  Floorplan
 ============
@@ -87,6 +88,46 @@ The partitions use M1 to M6, and their supply pins are their M6 straps. The
 top routes signals on M2 to M7 and uses M7, which runs north to south only,
 over the partitions. The block uses no layer above M7.
 
+2.4  Spare cells and metal-only changes
+---------------------------------------
+
+Every level holds spare cells for a change in metal alone. They stand in
+clusters of 15 cells (two inverters, two buffers, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an AO22 that serves as the 2:1 select, two
+flip-flops and a tie-low cell), with every register of the level within
+25 um of a cluster. The clusters of each level are given in the following
+table (run E1).
+
+====================  ========  =====  =================  ====================
+Level                 Clusters  Cells  Share of cells     Farthest register
+====================  ========  =====  =================  ====================
+stb_shard             15        225    0.80%              23.5 um
+stb_shard, revision   15        225    0.69%              24.0 um
+stb_link              28        420    1.12%              16.2 um
+stb_top               25        375    1.94%              24.0 um
+====================  ========  =====  =================  ====================
+
+The top's own logic lies in narrow channels and margins, so its clusters
+follow them and make a larger share of its cells. The hand-off lists every
+spare in ``<level>_spares.txt`` by name, cell, place in um, orientation and
+output net, and lists the ID's revision ties in the same file at the top.
+Cells of one cluster share the number in their names (``spare_7_nand2x1_0``
+is a NAND2 of cluster 7). Every input of a cluster is tied to its tie
+cell's net (``spare_7_low``), every output is open, and each spare
+flip-flop is clocked by the level's clock tree with its D input tied low.
+The spares are fixed in place and in no scan chain.
+
+A metal-only change takes the cells that it needs from the cluster nearest
+the logic to be mended. Each input that it uses is taken off the cluster's
+tie net and connected to its new net, and each output is connected. The
+nets whose pins change lose their wires and are routed again, and every
+cell stays where it is, so only the metal and via layers differ. The
+double-trigger revision's top uses this path to set the ID's revision
+field, moving the readers of bits 0 and 1 to the other tie of their pairs
+(``u_bus.u_revision.u_high_0`` to ``u_low_0`` and ``u_low_1`` to
+``u_high_1``), and its ECO log names the two pins and four nets that
+changed.
+
 3  Views
 ========
 
@@ -105,6 +146,8 @@ stb_top.gds                Layout, with the cells and partitions merged
 stb_top.lef                Abstract with the outline, signal and supply
                            pins, and obstructions over the L on M1 to M7
 stb_top.v                  Routed netlist, with the partitions as instances
+stb_top_spares.txt         Spare cells and the ID's revision ties by name,
+                           cell and place (section 2.4)
 stb_top_SS.lib             Timing view at SS (0.63 V, 100 C)
 stb_top_TT.lib             Timing view at TT
 stb_top_FF.lib             Timing view at FF
@@ -412,6 +455,31 @@ Block, revision             210.8       132           C4
 The SRAM column is the estimate included in each figure, which makes about
 two thirds of the block's power an estimate. At the kit's typical 0.7 V
 the block draws about 300 mA in either revision (run C4).
+
+8.4  Decap
+----------
+
+Decap cells are placed before detailed routing, so that the router sees
+their M1 shapes, in a planned order. Gaps beside the clock tree's buffers
+and inverters are filled first, then gaps in the level's busiest region
+(the shard's row compare and write-back, the link's admission, the top's
+ingress and router), then half of every other gap of ten sites or more.
+Filler takes the rest. The decap of each level is given in the following
+table as a share of the free row area after global routing (run E1).
+
+====================  ======  =========  ====  =======  =========  =====
+Level                 Cells   Area um2   Tree  Busiest  Elsewhere  All
+====================  ======  =========  ====  =======  =========  =====
+stb_shard             9,342   1,262.6    2.1%  18.6%    25.1%      45.8%
+stb_shard, revision   7,196   841.5      1.4%  15.0%    21.9%      38.3%
+stb_link              10,294  1,268.5    2.0%  13.9%    24.6%      40.5%
+stb_top               31,760  7,998.5    1.5%  4.3%     45.1%      50.9%
+====================  ======  =========  ====  =======  =========  =====
+
+The decap cells are locked, and the timing ECOs that follow keep them and
+take the room that they need from the filler. The kit gives decap cells no
+Liberty view, so neither their capacitance nor their leakage enters the
+power and IR figures of section 8.2 and 8.3.
 
 9  SRAMs
 ========

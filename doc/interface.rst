@@ -353,7 +353,9 @@ the following table. All but ID are core registers.
 =======  ===========  ======  ==============================================
 Offset   Name         Access  Description
 =======  ===========  ======  ==============================================
-0x00     ID           RO      0x5354_4201
+0x00     ID           RO      0x5354_4201 in the base revision and
+                              0x5354_4202 in the double-trigger revision.
+                              Bits 7:0 are the revision field
 0x04     CTRL         RW      [0] enable, reset 1. At 0, md_ready and
                               cmd_ready are held at 0
 0x08     STATUS       RO      [0] sweep done, [1] sequence saturated

@@ -784,6 +784,41 @@ delays, because every bus between partitions is a flip-flop to flip-flop
 path through one top stage. hclk reaches only the bridge's bus half and the
 AHB port registers in the top.
 
+9.5  Spare cells and decap
+--------------------------
+
+Every level carries spare cells for metal-only changes. They stand in
+clusters of one mix, which is given in the following table, on a square
+grid (22 um in the shard, 20 um in the link, 40 um at the top), and
+clusters are added until every register of the level lies within 25 um of
+one. At the top the grid points fall in the channels and margins where the
+top's own logic sits. The spares are about 1% of a partition's cells.
+
+=====================  =======  ========================================
+Cell                   Count    Use
+=====================  =======  ========================================
+INVx1                  2        Inversion, select of the AO22
+BUFx2                  2        Repeater, delay
+NAND2x1, NOR2x1        2 each   Gates of two inputs
+AOI22x1, OAI22x1       1 each   Gates of four inputs
+XOR2x1                 1        Compare, parity
+AO22x1                 1        2:1 select with an inverter, since the
+                                library has no multiplexer
+DFFHQNx1               2        Flip-flops on the level's clock tree
+TIELOx1                1        Ties every input of the cluster low
+=====================  =======  ========================================
+
+Spare cells are inserted after the scan chains are stitched, so no chain
+contains them, and before the clock tree, which takes the spare flip-flops
+as sinks and balances them with the registers. They are kept from
+optimization and fixed in place. Their outputs are left open.
+
+Decap cells fill the free row area before detailed routing in a planned
+order. Gaps beside the clock tree's buffers and inverters are filled first,
+then gaps in each level's busiest region (the shard's row compare and
+write-back, the link's admission, the top's ingress and router), and then
+half of every other gap of ten sites or more. Filler takes the rest.
+
 10  Budgets
 ===========
 
@@ -1167,3 +1202,13 @@ back-to-back prints of one instrument, prints separated by updates of
 other instruments and by top-of-book updates, prints that arm and fire in
 one row, cancels and CLOSEs of armed legs, full rows of armed slots and a
 core reset with armed slots.
+
+12.5  Identification
+--------------------
+
+The revision field of the ID register (bits 7:0) reads 0x02 in this
+revision and 0x01 in the base, so software can tell whether the option is
+present. Each bit is driven by one of a kept pair of tie cells. The
+revision's top is built from the base top's routed layout, and its ECO
+sets the field in metal alone, by moving bits 0 and 1 to the other cell of
+their pairs.
