@@ -482,5 +482,6 @@ that last exercised it (the run records list them) and its result.
        ECO (section 12.5).
      - ID reads of both benches, and the rtl and equiv checks of the
        revision's top on its ECO netlist
+
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.
