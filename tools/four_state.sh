@@ -62,8 +62,8 @@ rtl)
         done
         echo "$file"
     done > "$out/files.f"
-    # The clock gates, and the reset bypass's inverter and AO22
-    for group in SEQ AO INVBUF; do
+    # The clock gates, the reset bypass's inverter and AO22, and the ID's ties
+    for group in SEQ AO INVBUF SIMPLE; do
         echo "$out/cells/${group}_L.v"
     done >> "$out/files.f"
     echo "design: RTL $*" > "$log"
