@@ -127,8 +127,9 @@ flat-timing-double: double
 	    > $(REV)/stb_top/flat.log 2>&1 || { tail -20 $(REV)/stb_top/flat/flat_timing.rpt; false; })
 
 # Four-state runs of the top from reset, on the patched RTL and on the
-# revision's netlists, with the patched bench, which drives the flag
+# revision's netlists, with the patched bench, which drives the flag and
+# reads the revision's ID
 xprop-double: double-source double
-	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/rtl,rtl $(wildcard $(REV_SOURCE)rtl/shard/*.v))
+	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/rtl,rtl $(wildcard $(REV_SOURCE)rtl/shard/*.v $(REV_SOURCE)rtl/top/*.v))
 	XPROP_TB=$(REV_SOURCE)tb/stb_xprop_tb.sv $(call four_state,$(REV)/stb_top/xprop/netlist,netlist $(REV)/stb_top/synth/stb_top.v \
 	  $(REV)/stb_shard/final/stb_shard.v $(BUILD)/stb_link/final/stb_link.v)
