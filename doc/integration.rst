@@ -460,9 +460,9 @@ The weaknesses that concern integration are listed below.
   of every shard until ord_ready returns.
 * Back-to-back OCO placements are accepted at one in two cycles.
 * A lifetime's child order can leave after its GROUP_CLOSED while
-  ord_ready holds it back. The testbench's reference model lets it leave
-  at most three child orders after the GROUP_CLOSED, one fewer than the
-  four decided child orders that the link can hold.
+  ord_ready holds it back, at most four child orders after it, since the
+  link holds four decided child orders (Guiyang-STB specification,
+  section 5.4).
 * The mutant of the cancel scan's reset survives, since it changes no port.
 * SRAM area, power and delay are estimates (section 9).
 

@@ -447,6 +447,14 @@ common queue. None of them depends on the client.
    merge in fewer than eight, and a link cancel is sent only after the ARM
    is admitted. Each merge sends responses in order of arrival (section 6).
 
+A child order that the link has decided can still wait for ``ord_ready``
+when its lifetime's GROUP_CLOSED leaves. The link holds at most four
+decided child orders, in its output register and three skid entries, and
+admits a fire only while these and the fires in its admission and release
+registers number fewer than four. A lifetime's child order therefore
+leaves at most four child orders after its GROUP_CLOSED, itself included,
+and the testbench checks that bound.
+
 A client that follows the advice of the Guiyang-STB interface, section 7,
 sees the clean outcomes. Other clients get safe outcomes: a second live
 leg of one number, and a leg placed while its group closes, are cancelled
@@ -899,7 +907,8 @@ oco             OCO lifecycles: release, suppression, leg replacement, late
                 after a placement and racing each leg's fire, placements
                 around GROUP_CLOSED, a leg placed twice or replaced on
                 another instrument, and a client that sends any command at
-                any time. The lifetime properties of section 5.2 are
+                any time, and a CLOSE while the link holds four decided
+                child orders. The lifetime properties of section 5.2 are
                 checked at every GROUP_CLOSED and on every group at the
                 end.
 full            Full rows and a full store, and back-to-back crossing updates

@@ -13,9 +13,9 @@ package stb_ref_model_pkg;
     localparam bit [37:0]   SEQ_LIMIT      = 38'h3F_FFFF_FFFF;
 
     // Child orders that the link may have decided but not yet shown on ord
-    // when its GROUP_CLOSED leaves: the decision stage and the output register,
-    // with one more for margin.
-    localparam int          CLOSE_ORDER_WINDOW = 3;
+    // when a GROUP_CLOSED leaves: its output register and three skid entries.
+    // A lifetime's own child order can be the last of them.
+    localparam int          CLOSE_ORDER_WINDOW = 4;
 
     localparam bit [3:0]    OP_PLACE       = 4'd1;
     localparam bit [3:0]    OP_CANCEL      = 4'd2;
@@ -213,6 +213,7 @@ package stb_ref_model_pkg;
         group_epoch      lifetimes[$];
         int              lifetime_serial;
         int              total_children;
+        int              close_order_most;
 
         function new(int row_slots);
             slots      = row_slots;
@@ -560,9 +561,14 @@ package stb_ref_model_pkg;
                 if (t.epoch.children > 1)
                     fail($sformatf("P1: OCO group %0d released %0d child orders in one lifetime (leg %s)",
                                    t.group, t.epoch.children, t.text()));
-                if (t.epoch.finished && total_children - t.epoch.closed_orders > CLOSE_ORDER_WINDOW)
-                    fail($sformatf("P2: child order of leg %s came %0d child orders after its lifetime's GROUP_CLOSED",
-                                   t.text(), total_children - t.epoch.closed_orders));
+                if (t.epoch.finished) begin
+                    int after = int'(total_children - t.epoch.closed_orders);
+                    if (after > close_order_most)
+                        close_order_most = after;
+                    if (after > CLOSE_ORDER_WINDOW)
+                        fail($sformatf("P2: child order of leg %s came %0d child orders after its lifetime's GROUP_CLOSED",
+                                       t.text(), after));
+                end
                 if (t.skipped)
                     fail($sformatf("OCO leg %s released after its group was already released", t.text()));
                 if (t.epoch.winner != null && t.epoch.winner != t)

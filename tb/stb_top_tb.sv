@@ -3035,6 +3035,41 @@ module stb_top_tb;
         end
     endtask
 
+    // Three fillers and then a leg fire on one crossing while ord_ready is 0,
+    // and the leg's group is closed while the four child orders wait in the
+    // link. GROUP_CLOSED leaves first, and the leg's child order is the
+    // fourth after it, which is the bound of the reference model.
+    task automatic close_order_bound();
+        int ia = fresh_instr(1);
+        int ib = fresh_instr(2);
+        int a, b, h;
+        bit closed_held;
+        string what = "CLOSE with four decided child orders held";
+        model.close_order_most = 0;
+        place_fillers(ia, 3);
+        buy_leg(a, ia, 709, 0);
+        buy_leg(b, ib, 709, 1);
+        ord_mode = 1;
+        md_now(crossing(ia));
+        wait_cycles(40);
+        h = send_close(709);
+        wait_cycles(200);
+        closed_held = final_rsp.exists(h);
+        ord_mode = 0;
+        expect_final(h, RSP_CLOSED);
+        wait_quiet(CLOSE_WAIT);
+        if (!closed_held)
+            fail($sformatf("close: %s: GROUP_CLOSED waited for ord_ready", what));
+        if (!released(a) || !suppressed(b))
+            fail($sformatf("close: %s: expected a child order from A and OCO_CANCELLED for B", what));
+        expect_lifetime('{a, b}, h, what);
+        $display("close: %s: most child orders from a GROUP_CLOSED to its lifetime's own, %0d of %0d",
+                 what, model.close_order_most, CLOSE_ORDER_WINDOW);
+        if (model.close_order_most != CLOSE_ORDER_WINDOW)
+            fail($sformatf("close: %s: the leg's child order came %0d child orders after GROUP_CLOSED, expected %0d",
+                           what, model.close_order_most, CLOSE_ORDER_WINDOW));
+    endtask
+
     // ------------------------------------------------------------------------
     // Closing groups held back
     // ------------------------------------------------------------------------
@@ -3145,9 +3180,7 @@ module stb_top_tb;
     // rounds by one place in the link's queues.
     //
     // Four fillers keep every leg out of the child orders that the link can
-    // decide while ord_ready is 0. ord_ready then stays at 1, because the
-    // model allows only three child orders between a GROUP_CLOSED and the
-    // child order of its lifetime.
+    // decide while ord_ready is 0.
     task automatic close_done_held();
         int fill_instr[4], next_instr[4];
         for (int s = 0; s < 4; s++) begin
@@ -3336,6 +3369,7 @@ module stb_top_tb;
         if (case_on(11)) close_many_held();
         if (case_on(12)) close_done_held();
         if (case_on(13)) close_rsp_held();
+        if (case_on(14)) close_order_bound();
     endtask
 
     // ------------------------------------------------------------------------

@@ -112,10 +112,10 @@ Weaknesses found and listed:
   write-back and store and the link's scan. In the link's own draw, the
   clock-edge mutant of one fire queue entry survives, since the fire credit
   keeps that entry from being written and read on one edge.
-- The testbench's reference model allows a lifetime's child order to leave
-  at most three child orders after its GROUP_CLOSED, a bound that the
-  documents do not give. The link can hold four decided child orders, so
-  the bound is one short; the close tests stay inside it.
+- A lifetime's child order can leave up to four child orders after its
+  GROUP_CLOSED while ord_ready holds it back, since the link holds four
+  decided child orders (specification, section 5.4). The reference model
+  checks that bound, and the close run reaches it.
 - With test_mode at 1 the reset synchronizers' outputs and the bypass's
   functional input are not tested by scan.
 - One client's duplicate OCO legs can fill the link's replay register and,
