@@ -401,7 +401,7 @@ that last exercised it (the run records list them) and its result.
        slot at every print costs a write-back per print and holds that
        shard to one update in two cycles.
      - Low
-     - None. Listed as a weakness (section 12.4). Spread over the shards,
+     - None. Listed as a weakness (section 12.5). Spread over the shards,
        the three free cycles in four absorb the write-backs.
      - --
    * - DT-9

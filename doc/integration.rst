@@ -472,9 +472,12 @@ The double-trigger revision adds the following.
   write-back. Prints of one instrument that arm or disarm at every print
   hold its shard to one update in two cycles. Spread over the shards, the
   three free cycles in four absorb the write-backs.
-* The revision's testbench does not test the race between a client cancel
-  and the print that would fire an armed trigger, and each shard's rows see
-  32 of the 128 fire patterns of a row (all 128 over the four shards).
+* A client cancel and the print that would fire an armed trigger take
+  effect in the order in which they issue at the shard, so the answer
+  tells which came first (Guiyang-STB specification, section 12.4). The
+  revision's testbench tests the race one cycle either side of the print
+  and in its cycle. Each shard's rows see 32 of the 128 fire patterns of a
+  row (all 128 over the four shards).
 * The armed state of a flagged trigger reaches no port or register, and
   only a scan shift reads it.
 * The revision's shard has 23.5% more cells after synthesis than the

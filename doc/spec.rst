@@ -929,7 +929,9 @@ regs            Every register, sizes, ERROR responses, counters and CTRL.
 latency         trigger_latency_cycles for one trigger in each shard.
 double          The double-trigger revision's testbench only, run with
                 sides (sides+double): arm and fire, disarm, updates between
-                prints, cancel while armed, all 128 fire patterns of a row,
+                prints, cancel while armed, a client cancel one cycle
+                before, in the same cycle as and one cycle after the
+                firing print, all 128 fire patterns of a row,
                 flagged OCO legs, full rows of armed slots and a core reset
                 with armed slots (section 12).
 ==============  =============================================================
@@ -1134,7 +1136,7 @@ it is armed, with the checks and answers of section 3.4, and the armed
 state goes with it. A client cancel of a flagged OCO leg sends DISARM as in
 the base, armed or not. Between a cancel and the print that would fire an
 armed trigger the order is free, as between any command and update, and the
-answer tells which came first.
+answer tells which came first (section 12.4).
 
 The armed state belongs to the slot. Arming and disarming send nothing to
 the link, and the ARM and DISARM control messages keep their OCO meaning. A
@@ -1156,7 +1158,46 @@ The armed state reaches no functional port and no register, and the
 revision adds none. Only a scan shift can read it. The child order of a
 flagged trigger has the base format, and the counters count it as any fire.
 
-12.4  Build
+12.4  Cancel and firing print
+-----------------------------
+
+A client cancel of an armed flagged trigger and the print that would fire
+it take effect in the order in which they issue into the shard's pipeline.
+If the cancel issues first, it answers CANCELLED and the print finds no
+slot, so no child order follows. If the print issues first, the trigger
+fires and gives its child order, and the cancel answers NOT_FOUND. The
+trigger never gives both, and never neither. For a flagged OCO leg, a
+CANCELLED sends DISARM and leaves the group as it was, while a fire
+releases the group as any leg's fire does.
+
+The issue order is the base shard's (section 3.1). A link cancel at the
+head of its queue issues first. The heads of the command queue and the
+update queue otherwise take turns. When both can issue in one cycle, the
+command goes first if the shard's last issued operation was an update, and
+the update goes first if it was a command. A command and an update each
+take two cycles from the block's ports to the shard's input queues while
+the top's queues are empty, so the two reach an idle shard in the same
+relative cycles in which they crossed the ports. The outcomes at an idle
+shard are given in the following table.
+
+===========================  ===========================  ==================
+Cancel reaches the shard     Shard's last operation       Outcome
+===========================  ===========================  ==================
+A cycle before the print     Either                       CANCELLED
+In the cycle of the print    Update                       CANCELLED
+In the cycle of the print    Client command               Child order,
+                                                          NOT_FOUND
+A cycle after the print      Either                       Child order,
+                                                          NOT_FOUND
+===========================  ===========================  ==================
+
+The one of the two that waits for its turn issues a cycle later than it
+would alone, and its answer or child order leaves a cycle later. The
+revision's reference model applies these rules to every such race that
+meets an idle shard, and accepts either outcome, but never both or
+neither, when other traffic may have reordered the two.
+
+12.5  Build
 -----------
 
 The compare needs the update's kind bit (Guiyang-STB interface, section
@@ -1175,4 +1216,6 @@ The revision's testbench adds a run for the rules of this section, with
 back-to-back prints of one instrument, prints separated by updates of
 other instruments and by top-of-book updates, prints that arm and fire in
 one row, cancels and CLOSEs of armed legs, full rows of armed slots and a
-core reset with armed slots.
+core reset with armed slots, and client cancels that reach the shard one
+cycle before, in the same cycle as and one cycle after the print that
+fires an armed trigger, of a plain trigger and of an OCO leg.

@@ -130,9 +130,14 @@ Weaknesses found and listed:
 - Revision: the shard's logic grew 23.5% after synthesis, against the 8%
   that the specification estimated, and fills 55.3% of its outline at
   placement (C4). A print that arms or disarms costs a write-back
-  (specification, section 12.4). The race between a client cancel and the
-  print that would fire an armed trigger is not tested, and each shard's
-  rows see 32 of the 128 fire patterns (all 128 over the four shards).
+  (specification, section 12.5). Each shard's rows see 32 of the 128 fire
+  patterns (all 128 over the four shards).
+- Revision: a client cancel that meets the print firing an armed trigger
+  is tested only one cycle before, in the cycle of and one cycle after the
+  print, at an idle shard, where the order of issue decides (specification,
+  section 12.4). The reference model judges such a race only when no other
+  transfer came in the 8 cycles before it, and otherwise accepts either
+  outcome, though never both or neither.
 
 ## Building and testing
 
