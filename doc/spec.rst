@@ -930,10 +930,10 @@ latency         trigger_latency_cycles for one trigger in each shard.
 double          The double-trigger revision's testbench only, run with
                 sides (sides+double): arm and fire, disarm, updates between
                 prints, cancel while armed, a client cancel one cycle
-                before, in the same cycle as and one cycle after the
-                firing print, all 128 fire patterns of a row,
-                flagged OCO legs, full rows of armed slots and a core reset
-                with armed slots (section 12).
+                before, in the same cycle as and one cycle after the firing
+                print, all 128 fire patterns of a row, flagged OCO legs,
+                full rows of armed slots and a core reset with armed slots
+                (section 12).
 ==============  =============================================================
 
 Every reset run includes an access in the first cycle after each reset
