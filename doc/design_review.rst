@@ -402,7 +402,7 @@ that last exercised it (the run records list them) and its result.
        slot at every print costs a write-back per print and holds that
        shard to one update in two cycles.
      - Low
-     - None. Listed as a weakness (section 12.4). Spread over the shards,
+     - None. Listed as a weakness (section 12.5). Spread over the shards,
        the three free cycles in four absorb the write-backs.
      - --
    * - DT-9
@@ -479,7 +479,7 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - A revision field in ID bits 7:0 (0x01 base, 0x02 revision), driven
        by a kept tie pair per bit and set in metal by the revision's top
-       ECO (section 12.5).
+       ECO (section 12.6).
      - ID reads of both benches, and the rtl and equiv checks of the
        revision's top on its ECO netlist
 
