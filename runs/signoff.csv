@@ -24,7 +24,7 @@ stb_link_double,excepted_endpoints,0
 stb_link_double,exceptions,2
 stb_link_double,hold_slack_ns,0.004689
 stb_link_double,period_ns,1.176
-stb_link_double,power_mw,35.0769
+stb_link_double,power_mw,35.1977
 stb_link_double,setup_slack_ns,0.165538
 stb_link_double,synth_cells,28085
 stb_link_double,timed_endpoints,40470
@@ -54,7 +54,7 @@ stb_shard_double,excepted_endpoints,0
 stb_shard_double,exceptions,2
 stb_shard_double,hold_slack_ns,0.005195
 stb_shard_double,period_ns,1.176
-stb_shard_double,power_mw,42.2171
+stb_shard_double,power_mw,42.2477
 stb_shard_double,setup_slack_ns,0.096957
 stb_shard_double,synth_cells,26478
 stb_shard_double,timed_endpoints,29784
@@ -62,32 +62,32 @@ stb_shard_double,wire_length_um,260324
 stb_top,bench_orders_per_kcycle,1000
 stb_top,bench_trigger_latency_cycles,15
 stb_top,bench_updates_per_kcycle,1000
-stb_top,cell_area_um2,3330.67
+stb_top,cell_area_um2,3343.28
 stb_top,core_area_um2,105821
 stb_top,die_area_um2,105821
 stb_top,excepted_endpoints,456
 stb_top,exceptions,19
-stb_top,hold_slack_ns,0.000956
+stb_top,hold_slack_ns,0.001057
 stb_top,max_delays_ns,3.676
 stb_top,period_ns,1.176
 stb_top,power_mw,209.942
-stb_top,setup_slack_ns,0.134615
+stb_top,setup_slack_ns,0.165813
 stb_top,synth_cells,14669
 stb_top,timed_endpoints,26528
-stb_top,wire_length_um,320210
+stb_top,wire_length_um,320263
 stb_top_double,bench_orders_per_kcycle,1000
 stb_top_double,bench_trigger_latency_cycles,15
 stb_top_double,bench_updates_per_kcycle,1000
-stb_top_double,cell_area_um2,3330.89
+stb_top_double,cell_area_um2,3343.28
 stb_top_double,core_area_um2,105821
 stb_top_double,die_area_um2,105821
 stb_top_double,excepted_endpoints,456
 stb_top_double,exceptions,19
-stb_top_double,hold_slack_ns,0.001095
+stb_top_double,hold_slack_ns,0.001057
 stb_top_double,max_delays_ns,3.676
 stb_top_double,period_ns,1.176
 stb_top_double,power_mw,210.826
-stb_top_double,setup_slack_ns,0.134615
+stb_top_double,setup_slack_ns,0.165813
 stb_top_double,synth_cells,14669
 stb_top_double,timed_endpoints,26536
-stb_top_double,wire_length_um,320590
+stb_top_double,wire_length_um,320641

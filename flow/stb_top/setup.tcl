@@ -74,10 +74,13 @@ set partition_places {
 # and the channel grid keep back from each partition, 0.54 um at its sides
 # and 1.08 um above and below it, where the pins on M5 leave the block.
 # Rails that end at a partition's edge break spacing to its obstruction,
-# and a channel strap in front of a pin left it no way out.
+# and a channel strap in front of a pin left it no way out. At 2.0 um the
+# clearance took the VSS strap 1.96 um from u_shard0's last response pin,
+# the only one that fed the channel rows' east end beside the tree's
+# buffers for that shard, and the drop there reached 1.81%.
 set halo_x        0.540
 set halo_y        1.080
-set strap_clearance 2.000
+set strap_clearance 1.900
 set row_min_width 1.0
 set tap_distance  25
 
