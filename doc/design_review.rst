@@ -482,6 +482,25 @@ that last exercised it (the run records list them) and its result.
        ECO (section 12.6).
      - ID reads of both benches, and the rtl and equiv checks of the
        revision's top on its ECO netlist
+   * - RV-4
+     - A client CANCEL of an armed flagged trigger that meets the print
+       firing it was untested, and the specification called the order
+       free.
+     - Medium
+     - The shard applies the two in issue order, and the one that waits
+       for its turn leaves a cycle later (section 12.4). The reference
+       model checks that order.
+     - double run of the revision (cancel one cycle before, in the cycle
+       of and one cycle after the print, plain and OCO, eight cases; all
+       pass)
+   * - RV-5
+     - The reference model allowed three child orders between a
+       GROUP_CLOSED and its lifetime's own, a bound that no document gave,
+       while the link holds four decided child orders.
+     - Low
+     - The bound is four, from the link's admission limit (section 5.4),
+       and the model checks it.
+     - close run, case 14 (reaches four of four; passes)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

@@ -76,8 +76,8 @@ set partition_places {
 # Rails that end at a partition's edge break spacing to its obstruction,
 # and a channel strap in front of a pin left it no way out. At 2.0 um the
 # clearance took the VSS strap 1.96 um from u_shard0's last response pin,
-# the only one that fed the channel rows' east end beside the tree's
-# buffers for that shard, and the drop there reached 1.81%.
+# the only one near the east end of the rows west of the neck, where clock
+# buffers stand, and the drop there reached 1.81%.
 set halo_x        0.540
 set halo_y        1.080
 set strap_clearance 1.900
