@@ -58,7 +58,10 @@ proc clock_source {net} {
 }
 
 # A flop that samples an input port or a flop on another clock net is taken
-# for the first stage of a synchronizer.
+# for the first stage of a synchronizer. Where a buffer or an inverter
+# drives the data, which timing-driven placement may put between the two
+# stages of a crossing, the flop behind it counts if its clock comes from
+# another clock port.
 proc first_stage {inst} {
     set data [[$inst findITerm D] getNet]
     if {$data eq "NULL"} { return 0 }
@@ -71,8 +74,29 @@ proc first_stage {inst} {
         if {$source_clock ne "NULL" && [[$source getMaster] isSequential] && [$source_clock getNet] ne $clock} {
             return 1
         }
+        if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+            set behind [source_flop $source]
+            if {$behind ne "" && [clock_source [[$behind findITerm CLK] getNet]] ne [clock_source $clock]} {
+                return 1
+            }
+        }
     }
     return 0
+}
+
+# The flop behind a chain of buffers and inverters, or none
+proc source_flop {cell} {
+    while {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+        set cell ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+        }
+        if {$cell eq ""} { return "" }
+    }
+    if {[$cell findITerm CLK] ne "NULL" && [[$cell getMaster] isSequential]} { return $cell }
+    return ""
 }
 
 # Flops are ordered along a serpentine over bands of the given height, per
@@ -138,8 +162,13 @@ proc stitch_scan_chains {band_height} {
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set index 0
     foreach chain $chains port $ports {
-        if {[first_stage [lindex $chain end]]} {
-            set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+        # No chain ends on a first stage: the nearest flop before it that is
+        # none takes the end.
+        for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+            if {![first_stage [lindex $chain $last]]} break
+        }
+        if {$last < [llength $chain] - 1} {
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
         }
         set scan_in [$block findBTerm $port]
         set previous [$scan_in getNet]
