@@ -463,8 +463,8 @@ that last exercised it (the run records list them) and its result.
        every register within 25 um of one (specification, section 9.5).
        The hand-off lists them by name, cell and place.
      - Floorplan check of both revisions, which judges each cluster's mix,
-       the reach and the share (run E1: 0.69% to 1.94% of the cells,
-       farthest register 24.0 um)
+       the reach and the share (run E3: 0.68% to 2.04% of the cells,
+       farthest register 24.2 um)
    * - RV-2
      - The rows are filled with filler only, so a block of 210 mW at
        850 MHz has no on-die decoupling but the cells' own.
@@ -472,7 +472,7 @@ that last exercised it (the run records list them) and its result.
      - Decap before detailed routing, beside the clock tree, in each
        level's busiest region and in half of the other gaps (section 9.5).
      - Routing, DRC and LVS checks of every level with the decap in (run
-       E1: 38.3% to 50.9% of the free row area)
+       E3: 38.6% to 50.9% of the free row area)
    * - RV-3
      - The ID register reads 0x5354_4201 in both revisions, so software
        cannot see whether the double-trigger option is present.

@@ -96,15 +96,15 @@ clusters of 15 cells (two inverters, two buffers, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an AO22 that serves as the 2:1 select, two
 flip-flops and a tie-low cell), with every register of the level within
 25 um of a cluster. The clusters of each level are given in the following
-table (run E1).
+table (run E3).
 
 ====================  ========  =====  =================  ====================
 Level                 Clusters  Cells  Share of cells     Farthest register
 ====================  ========  =====  =================  ====================
-stb_shard             15        225    0.80%              23.5 um
-stb_shard, revision   15        225    0.69%              24.0 um
-stb_link              28        420    1.12%              16.2 um
-stb_top               25        375    1.94%              24.0 um
+stb_shard             15        225    0.82%              23.9 um
+stb_shard, revision   15        225    0.68%              24.2 um
+stb_link              28        420    1.14%              16.3 um
+stb_top               26        390    2.04%              23.5 um
 ====================  ========  =====  =================  ====================
 
 The top's own logic lies in narrow channels and margins, so its clusters
@@ -465,15 +465,15 @@ and inverters are filled first, then gaps in the level's busiest region
 (the shard's row compare and write-back, the link's admission, the top's
 ingress and router), then half of every other gap of ten sites or more.
 Filler takes the rest. The decap of each level is given in the following
-table as a share of the free row area after global routing (run E1).
+table as a share of the free row area after global routing (run E3).
 
 ====================  ======  =========  ====  =======  =========  =====
 Level                 Cells   Area um2   Tree  Busiest  Elsewhere  All
 ====================  ======  =========  ====  =======  =========  =====
-stb_shard             9,342   1,262.6    2.1%  18.6%    25.1%      45.8%
-stb_shard, revision   7,196   841.5      1.4%  15.0%    21.9%      38.3%
-stb_link              10,294  1,268.5    2.0%  13.9%    24.6%      40.5%
-stb_top               31,760  7,998.5    1.5%  4.3%     45.1%      50.9%
+stb_shard             9,481   1,299.0    1.9%  19.3%    25.2%      46.5%
+stb_shard, revision   7,176   840.4      1.1%  16.0%    21.5%      38.6%
+stb_link              10,307  1,284.4    1.8%  13.6%    25.2%      40.6%
+stb_top               31,763  8,007.3    1.3%  4.5%     45.1%      50.9%
 ====================  ======  =========  ====  =======  =========  =====
 
 The decap cells are locked, and the timing ECOs that follow keep them and
@@ -519,9 +519,13 @@ the Guiyang-STB interface, section 8.
 
 The weaknesses that concern integration are listed below.
 
-* Hold slack is thin at every level, with +5.6 ps in the shard (+4.50 ps
-  in the revision's), +4.9 ps in the link and +1.05 ps in the top, and
-  +1.0 ps in the flat run, +1.5 ps across the blocks' edges (run C4).
+* Hold slack is thin at every level, with +5.5 ps in the shard (+5.7 ps
+  in the revision's), +3.0 ps in the link and +1.03 ps in the top (run
+  E3), against +5.6, +4.50, +4.9 and +1.05 ps in release 1.0 (run C4).
+  Flat timing of E3 fails on hold at the top's input ports, by 1.9 ps at
+  one end in the base and by 16.4 ps at 44 ends in the revision, and its
+  cause is not yet analysed. Sections 4.2, 4.3, 8.2 and 8.3 give release
+  1.0's figures.
 * Scan does not test the reset synchronizers' outputs (section 7).
 * One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes

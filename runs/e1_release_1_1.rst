@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. e1_release_1_1.rst    Runs E1, E2 and C5, spares, decap and revision ID
+.. e1_release_1_1.rst    Runs E1 to E3 and C5, spares, decap and revision ID
 .. ===========================================================================
 
 ==========================================
@@ -31,10 +31,15 @@ E1 is the layout of every level of both revisions at commit c8a530e, in
 the working build, with sign-off runs of single checks on it (placement,
 size, routing, slack, constrained and exceptions with --record at every
 level, power at the partitions, and power and IR at the top). E2 is the
-top of both revisions again at commit 699a357, after the fix below, with
-the same runs. The partitions of E2 equal E1's, since nothing of theirs
-changed. C5 is the clean-clone ``make -k -j3 signoff RELEASE=--release``
-of commit 699a357.
+top of both revisions again at commit 699a357, after the IR fix below,
+with the same runs. C5 is the clean-clone ``make -k -j3 signoff
+RELEASE=--release`` of commit 699a357, stopped after the top's crossings
+check failed (below). E3 is every level again at commit f8a6118, after the
+scan fix, with the single-check runs, and then the whole sign-off of every
+level by ``make -k -j4 signoff RELEASE=--release`` in the working build at
+commit 4248489, which renews only the record. The tops' runs leave out
+the levels check, which the base top ran on its own once the partitions
+had passed.
 
 IR drop at the top
 ==================
@@ -61,32 +66,60 @@ Run      Layout                          VDD drop          VSS drop
 C4 (re)  Release 1.0, commit e213974     --                1.49%
 E1       Spares and decap, 2.0 um        --                1.81%
 E2       Spares and decap, 1.9 um        0.50%             0.62%
+E3       Final layouts, 1.9 um           0.48%             0.47%
 =======  ==============================  ================  ================
+
+Scan chain end at the top
+=========================
+
+C5 gave SIGNOFF PASS for the shard and the link and, as release runs, for
+the revised shard. The top failed one item of its crossings check: the
+hclk chain ended on u_bus.u_ready_sync.stage1, the first stage of the
+synchronizer of the core's ready flag, so that stage fed scan_out[72] as
+well as its second stage. The stitching moves a chain's end off a first
+stage, but it found first stages only by the data net's direct driver,
+and timing-driven placement had put rebuffer1249 between u_regs.core_ready
+and the stage. It now follows the data through buffers and inverters to a
+flop of another clock, and gives the end to the nearest flop before it
+that is no first stage. The chain ends on u_bus.bus_write_data[16] in E3,
+and the crossings check passes at the top of both revisions. The new rule
+also moves a few partition chain ends that sat on two input registers in
+a row, so every level was built and signed off again (E3).
+
+The partitions' new layouts moved the revised shard's clock arrival, and
+the revision's top ECO found hold at -20.6 ps on the base top's layout
+with the revised views. Its repair added 501 hold buffers and left hold at
++1.04 ps, where in C4 the ECO added 22.
 
 Cost
 ====
 
-The figures below are sign-off's. C4's come from its run and excerpts;
-E1's and E2's from the single-check runs above. Hold-delay cells are the
-instances of the HB delay masters in the final layout, counted on release
-1.0's layouts rebuilt from commit e213974, which equal C4's cell for cell.
+The figures below are sign-off's. C4's come from its run and excerpts,
+E3's from its single-check runs. Hold-delay cells are the instances of the
+HB delay masters in the final layout, counted on release 1.0's layouts
+rebuilt from commit e213974, which equal C4's cell for cell.
 
-=====================  ================  ==============  ===============  ============
-Level                  Setup (ps)        Hold (ps)       HB cells         Power (mW)
-                       C4 / E            C4 / E          C4 / E           C4 / E
-=====================  ================  ==============  ===============  ============
-stb_shard              +97.3 / +86.5     +5.6 / +5.1     3,212 / 3,481    42.0 / 42.3
-stb_link               +154.6 / +165.5   +4.9 / +4.7     4,640 / 4,833    35.1 / 35.2
-stb_top                +84.7 / +165.8    +1.05 / +1.06   589 / 621        210.0 / --
-stb_shard, revision    +97.5 / +97.0     +4.50 / +5.2    3,558 / 2,960    42.2 / 42.2
-stb_top, revision      +84.7 / +165.8    +1.05 / +1.06   589 / 621        210.8 / --
-=====================  ================  ==============  ===============  ============
+=====================  ================  ==============  ===============
+Level                  Setup (ps)        Hold (ps)       HB cells
+                       C4 / E3           C4 / E3         C4 / E3
+=====================  ================  ==============  ===============
+stb_shard              +97.3 / +105.2    +5.6 / +5.5     3,212 / 2,841
+stb_link               +154.6 / +168.5   +4.9 / +3.0     4,640 / 4,300
+stb_top                +84.7 / +125.2    +1.05 / +1.03   589 / 345
+stb_shard, revision    +97.5 / +90.9     +4.50 / +5.7    3,558 / 3,363
+stb_top, revision      +84.7 / +125.2    +1.05 / +1.02   589 / 345
+=====================  ================  ==============  ===============
 
-The shard lost 10.8 ps of setup and the top gained 81 ps, as its tree and
-repair took other places around the spares. Hold moved by less than 1 ps
-at every level. The top's power in E is only its own logic (7.07 mW), since
-a run of single checks leaves the partitions' power out; C5 gives the
-whole block's.
+Power at TT on the workload is 42.2 mW in the shard and 34.9 mW in the
+link (E3), against 42.0 and 35.1 mW in C4. The top's IR drop is 0.48%
+(E3), against 1.489% in C4.
+
+Flat timing of E3, the top with every partition's netlist and wires, fails
+on hold at the top's input ports: -1.9 ps at one end in the base
+(ord_ready to u_regs.order_taken) and -16.4 ps at 44 ends in the revision,
+whose top ECO added 501 hold buffers. Sign-off of the tops on the
+partitions' timing views reads +1.03 and +1.02 ps. Across the blocks'
+edges flat hold is +0.8 and +0.6 ps. The cause is not yet analysed.
 
 Checks seen to fail
 ===================
@@ -99,12 +132,13 @@ the wrong mix. The link's placement read 53.2% with its spares against the
 plan's 50% +/- 3, and 52.7% without, so the check judges the design's own
 cells and reports both.
 
-Two failures of the flow itself were found on the way. The partitions'
+Three failures of the flow itself were found on the way. The partitions'
 benches read the top's RTL but did not list the tie wrapper, so sign-off
 built no models for its cells and the shard's bench did not compile. The
 four-state RTL run read no model of the tie cells either, and the
 revision's four-state RTL run took the base top, whose ID differs from the
-patched bench's. All three were fixed before C5.
+patched bench's. These were fixed before C5, and the chain end of the top
+after it.
 
 Not run
 =======

@@ -83,6 +83,23 @@ C4   stb_shard_double  release     +97.5     0         +4.50  --        0       
 C4   stb_link_double   release     +154.6    0         +4.9   0         0       6,147       e213974
 C4   stb_top_double    release     +84.7     0         +1.05  --        0       3,256       e213974
 C4   all (revision)    flat        +87.9     0         +1.0   --        --      --          e213974
+E1   stb_shard         checks      +86.5     0         +5.1   --        --      4,632       c8a530e
+E1   stb_link          checks      +165.5    0         +4.7   0         --      6,219       c8a530e
+E1   stb_top           checks      +134.6    0         +0.96  --        --      3,331       c8a530e
+E1   stb_shard_double  checks      +97.0     0         +5.2   --        --      5,189       c8a530e
+E2   stb_top           checks      +165.8    0         +1.06  --        --      3,343       699a357
+C5   stb_shard         sign-off    +86.5     0         +5.1   --        0       4,632       699a357
+C5   stb_link          sign-off    +165.5    0         +4.7   0         0       6,219       699a357
+C5   stb_shard_double  release     +97.0     0         +5.2   --        0       5,189       699a357
+E3   stb_shard         checks      +105.2    0         +5.5   --        --      4,593       f8a6118
+E3   stb_link          checks      +168.5    0         +3.0   0         --      6,187       f8a6118
+E3   stb_top           checks      +125.2    0         +1.03  --        --      3,299       f8a6118
+E3   stb_shard_double  checks      +90.9     0         +5.7   --        --      5,210       f8a6118
+E3   stb_top_double    checks      +125.2    0         +1.02  --        --      3,339       f8a6118
+E3   stb_shard         sign-off    +105.2    0         +5.5   --        0       4,593       4248489
+E3   stb_link          sign-off    +168.5    0         +3.0   0         0       6,187       4248489
+E3   all               flat        +96.3     0         -1.9   --        --      --          4248489
+E3   all (revision)    flat        +83.5     0         -16.4  --        --      --          4248489
 ===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -338,6 +355,28 @@ third, on e213974, had given SIGNOFF PASS for the base shard and link when
 the host was restarted and every run died with it; C4 is its repeat, with
 a 24 GB swap file on the host.
 
+E1, E2, C5 and E3 are the runs of release 1.1's spares, decap and revision
+ID (record e1_release_1_1). The stage "checks" marks sign-off runs of
+single checks (placement, size, routing, slack, constrained and exceptions,
+with the record renewed), whose DRC column is empty. C5 is ``make -k -j3
+signoff RELEASE=--release`` on a clean clone of commit 699a357. It gave
+SIGNOFF PASS for the shard and the link with 29 checks each (shard 42.3 mW,
+IR drop 0.196%, mutants 96.7% and 85%, coverage 100%; link 35.2 mW) and
+for the revised shard as a release run with 30, and the top failed its
+crossings check on the hclk chain's end, after which C5 was stopped.
+Excerpts are in ``runs/excerpts/*_c5.txt``. E3 is every level again at commit
+f8a6118, after the scan chain fix, and then the whole sign-off runs in the
+working build at commit 4248489: SIGNOFF PASS for the shard (42.2 mW, IR
+drop 0.196%, mutants 96.7% and 85%, coverage 100%) and the link (34.9 mW,
+0.200%, 96.7% and 95%, 95.8% and 93.8%). The two tops ran every check but
+levels in runs of their own, and the base top's levels check in a third;
+when this was written the base top had passed 25 checks, among them IR
+drop (0.48%), LVS, gatesim and coverage, and the revised top 21, with none
+failed, and the revised partitions' runs had been stopped for want of
+memory. The flat timing check fails on hold at the top's input ports in
+both revisions (stage "flat"), and is not yet analysed. The four-state
+runs and the scan shift of every chain pass on E3's netlists.
+
 2  Records
 ==========
 
@@ -355,3 +394,4 @@ A record of each run that decided something follows.
    t9_top_hold
    t10_top_closure
    t11_top_channel
+   e1_release_1_1
