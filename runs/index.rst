@@ -98,6 +98,7 @@ E3   stb_shard_double  checks      +90.9     0         +5.7   --        --      
 E3   stb_top_double    checks      +125.2    0         +1.02  --        --      3,339       f8a6118
 E3   stb_shard         sign-off    +105.2    0         +5.5   --        0       4,593       4248489
 E3   stb_link          sign-off    +168.5    0         +3.0   0         0       6,187       4248489
+E3   stb_top           sign-off    +125.2    0         +1.03  --        0       3,299       4248489
 E3   all               flat        +96.3     0         -1.9   --        --      --          4248489
 E3   all (revision)    flat        +83.5     0         -16.4  --        --      --          4248489
 ===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
@@ -370,10 +371,12 @@ working build at commit 4248489: SIGNOFF PASS for the shard (42.2 mW, IR
 drop 0.196%, mutants 96.7% and 85%, coverage 100%) and the link (34.9 mW,
 0.200%, 96.7% and 95%, 95.8% and 93.8%). The two tops ran every check but
 levels in runs of their own, and the base top's levels check in a third;
-when this was written the base top had passed 25 checks, among them IR
-drop (0.48%), LVS, gatesim and coverage, and the revised top 21, with none
-failed, and the revised partitions' runs had been stopped for want of
-memory. The flat timing check fails on hold at the top's input ports in
+the base top passed 28 checks, among them IR drop (0.48%), DRC, LVS,
+mutants (96.7% and 85%) and coverage (100%), and failed only the record of
+power, since a run without the levels check counts the top's own 6.9 mW
+and not the partitions'. When this was written the revised top had passed
+23 checks with none failed, and the revised partitions' runs had been
+stopped for want of memory. The flat timing check fails on hold at the top's input ports in
 both revisions (stage "flat"), and is not yet analysed. The four-state
 runs and the scan shift of every chain pass on E3's netlists.
 

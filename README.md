@@ -73,9 +73,12 @@ keeping a channel strap (E1 to E3), and the top's hclk scan chain ended
 on a synchronizer's first stage, which the clean-clone run C5 of commit
 699a357 found and commit f8a6118 fixed. Run E3, the whole sign-off in the
 working build at commit 4248489 after both fixes, gives SIGNOFF PASS for
-the shard and the link. When this was written the top had passed 25
-checks and the revised top 21, with none failed (their runs leave out the
-levels check, which the top passed in a run of its own), and the revised
+the shard and the link. The top's run, which leaves out the levels check
+(passed in a run of its own), passed 28 checks, DRC, LVS, IR drop (0.48%),
+mutants and coverage among them, and failed only the record of power,
+since without the levels check it counts the top's own 6.9 mW and not the
+partitions' (209.9 mW recorded for the whole chip). When this was written
+the revised top had passed 23 checks with none failed, and the revised
 partitions' runs had been stopped for want of memory on the host. The own
 flat timing check fails on hold at the top's input ports (base -1.9 ps at
 one end, revision -16.4 ps at 44 ends), which is not yet analysed.
@@ -107,11 +110,11 @@ are in `runs/index.rst`.
 | Decap | a planned share of the free rows | shard 46.5%, link 40.6%, top 50.9% of the free row area (E3) | shard 38.6% (E3) |
 | Power on the workload at TT | reported | shard 42.2 mW, link 34.9 mW (E3); whole chip 210.0 mW in C4, not yet measured on E3 | shard 42.2 mW, link 35.2 mW (C5) |
 | Static IR drop per level | <= 1.5% | shard 0.196%, link 0.200%, top 0.48% (E3) | shard 0.196% (C5); top not yet measured |
-| DRC and LVS | clean | clean at the shard and the link (E3); the top's LVS passes (E3), its DRC run had not finished | clean at the shard (C5); the top's LVS passes (E3), its DRC not yet run |
+| DRC and LVS | clean | clean at every level (E3) | clean at the shard (C5); the top's LVS passes (E3), its DRC not yet run |
 | Scan chains | <= about 700 flops | shard 12, link 16, top 73 in all, longest 691 flops (E3) | same chains; revised shard's longest 578 flops (E3) |
 | Cells (estimate) | 22,000 / 18,000 / 9,000 | 21,439 / 28,085 / 14,669 after synthesis (E3) | shard 26,478 after synthesis (E3) |
-| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8% (E3); top passes (E3) | shard 100% / 100% (C5) |
-| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95% (E3); top not yet run on E3 | shard 93.3% / 90% (C5) |
+| Coverage of lines and branches | >= 90% | shard 100% / 100%, link 95.8% / 93.8%, top 100% / 100% (E3) | shard 100% / 100% (C5) |
+| Mutants caught, all / control draw | >= 85% / 70% | shard 96.7% / 85%, link 96.7% / 95%, top 96.7% / 85% (E3) | shard 93.3% / 90% (C5) |
 | Top hold-delay cells | a few hundred | 345 HB delay cells in the final top (E3), against 589 in C4's by the same count | the revision's ECO adds 501 hold buffers (E3; 22 in C4) |
 
 Weaknesses found and listed:
