@@ -65,7 +65,7 @@ reason = "request and acknowledge of the register bridge's four-phase handshake,
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bus.bus_write", "u_bus.bus_write_data", "u_bus.bus_address"]
-reason = "held by the bus side from the rise of the request until the acknowledge returns, and taken by the core only on the synchronized request"
+reason = "held by the bus side from the rise of the request until the acknowledge returns, and taken by the core only on the synchronized request; the holding registers keep their values through hresetn, and hresetn is held for at least 8 hclk cycles and at least 3 clk cycles plus 3 hclk cycles (interface, section 9), so that a request cut by the reset has been served or dropped and its acknowledge has fallen before the bus half leaves reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1705,6 +1705,53 @@ module stb_top_tb;
         for (int k = 0; k < legs.size(); k += 2)
             if (!released(legs[k]) || !suppressed(legs[k + 1]))
                 fail($sformatf("DR-06: group %0d gave a wrong outcome", 80 + 46 + k / 2));
+
+        full_row_then_last_entry();
+    endtask
+
+    // A placement refused for a full row holds its store entry until its
+    // answer leaves. A placement that follows it by 1 to 4 cycles, with the
+    // last free entry being that one, is still ACCEPTED with the entry
+    // (interface section 4, PLACE; STORE_FULL only with 512 entries in use).
+    // From a core reset: 511 triggers in shard 2, a full buy side on row 63
+    // and nothing on row 62's sell side; then, at each spacing, a placement
+    // on the full side and one on row 62's sell side, spaced by placements
+    // in shard 0.
+    task automatic full_row_then_last_entry();
+        int handles[$], fillers[$], h_full, h_last, used;
+        wait_quiet();
+        core_reset();
+        wait_core_live();
+        wait_quiet();
+
+        for (int k = 0; k < SLOTS; k++)
+            handles.push_back(place(instr_at(2, 63), 0, 0, 900000 + k));
+        for (int r = 0; r < 62 && handles.size() < 511; r++)
+            for (int side = 0; side < 2; side++)
+                for (int k = 0; k < SLOTS && handles.size() < 511; k++)
+                    handles.push_back(place(instr_at(2, r), side, 0, side == 0 ? 900000 + k : 10 + k));
+        foreach (handles[k])
+            expect_final(handles[k], RSP_ACCEPTED);
+        expect_indices(handles, 0, "511 triggers after a core reset");
+        wait_quiet();
+
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+            h_full = place(instr_at(2, 63), 0, 0, 900100);
+            for (int k = 1; k < spacing; k++)
+                fillers.push_back(place(instr_at(0, used / SLOTS), 0, 0, 900000 + used++ % SLOTS));
+            h_last = place(instr_at(2, 62), 1, 0, 10);
+            expect_final(h_full, RSP_REJECTED, WHY_ROW_FULL);
+            expect_final(h_last, RSP_ACCEPTED);
+            if (accepted_index.exists(h_last) && accepted_index[h_last] != 511)
+                fail($sformatf("last store entry, spacing %0d: took index %0d, expected 511",
+                               spacing, accepted_index[h_last]));
+            wait_quiet();
+            if (accepted_index.exists(h_last))
+                cancel_expect(h_last, instr_at(2, 62), 1, RSP_CANCELLED);
+            wait_quiet();
+        end
+        foreach (fillers[k])
+            expect_final(fillers[k], RSP_ACCEPTED);
     endtask
 
     // ------------------------------------------------------------------------

@@ -91,9 +91,13 @@ module stb_shard_pipe #(
 
     reg          rd_valid;
     reg          rd_update;
+    reg          rd_place;
+    reg          rd_alloc;
     reg  [5:0]   rd_row;
     reg          cmp_valid;
     reg          cmp_update;
+    reg          cmp_place;
+    reg          cmp_alloc;
     reg  [5:0]   cmp_row;
 
     // Command head fields
@@ -127,7 +131,13 @@ module stb_shard_pipe #(
     wire         cxl_bank_free   = ~fire_read | (fire_read_bank != cxl_head[15]);
     wire         rsp_open        = (rsp_credits != 3'd0);
     wire         ctl_open        = (ctl_credits != 4'd0) | ~(cmd_cancel | cmd_oco);
-    wire         alloc_ready     = cmd_cancel | alloc_valid | ~store_has_free;
+    // A placement refused for a full row gives its entry back from the
+    // compare stage, and the entry reaches the candidate register about four
+    // cycles after that placement issued. While such an entry may be on its
+    // way back, a placement that finds no candidate and an empty free map
+    // waits for it rather than issue without an entry.
+    wire         entry_returning = (rd_place & rd_alloc) | (cmp_place & cmp_alloc) | release_valid;
+    wire         alloc_ready     = cmd_cancel | alloc_valid | (~store_has_free & ~entry_returning);
     wire [2:0]   in_flight       = {2'b00, rd_update} + {2'b00, cmp_update};
     wire         batch_room      = ({1'b0, batch_count} + {1'b0, in_flight}) < 4'd4;
 
@@ -185,7 +195,6 @@ module stb_shard_pipe #(
     // Row read stage
     // ------------------------------------------------------------------------
 
-    reg          rd_place;
     reg          rd_cancel;
     reg          rd_xcancel;
     reg          rd_side;
@@ -194,7 +203,6 @@ module stb_shard_pipe #(
     reg          rd_sell_valid;
     reg  [19:0]  rd_sell_price;
     reg  [8:0]   rd_index;
-    reg          rd_alloc;
     reg  [23:0]  rd_handle;
     reg          rd_oco;
     reg  [9:0]   rd_group;
@@ -282,7 +290,6 @@ module stb_shard_pipe #(
     // Compare stage registers
     // ------------------------------------------------------------------------
 
-    reg          cmp_place;
     reg          cmp_cancel;
     reg          cmp_xcancel;
     reg          cmp_side;
@@ -291,7 +298,6 @@ module stb_shard_pipe #(
     reg          cmp_sell_valid;
     reg  [19:0]  cmp_sell_price;
     reg  [8:0]   cmp_index;
-    reg          cmp_alloc;
     reg  [23:0]  cmp_handle;
     reg          cmp_oco;
     reg  [9:0]   cmp_group;
