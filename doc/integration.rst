@@ -258,8 +258,13 @@ split by sink on the earlier RTL).
 The block has two resets, both active low and asynchronous at the pins.
 rst_n resets the core domain and hresetn the AHB bus half, each through a
 two-stage synchronizer in its own domain. Both edges of each reset pass the
-synchronizer, and the block enters and leaves a reset at the third rising
-edge of that domain's clock after the pin changes. Every flip-flop has a
+synchronizer. md_ready and cmd_ready are cleared by the third rising edge
+of clk after rst_n falls, so a transfer can still take place on that edge.
+The rest of the core enters reset at the fourth edge, after which ord_valid
+and rsp_valid are 0, and no transfer takes place until the readies rise
+after the sweep. With test_mode at 1 these are the first and the second
+edge after the pin. The bus half enters and leaves its reset at the third
+rising edge of hclk after hresetn changes. Every flip-flop has a
 synchronous reset or none, and each clock must run while its reset is
 held. The figures of each reset are given in the following table.
 
@@ -267,14 +272,16 @@ held. The figures of each reset are given in the following table.
 Requirement                            rst_n               hresetn
 =====================================  ==================  ==================
 Clock                                  clk                 hclk
-Minimum length                         8 cycles (9.4 ns)   8 cycles (20 ns)
+Minimum length                         8 cycles (9.4 ns)   8 cycles (20 ns at
+                                                           the rated clocks)
+                                                           and at least 3 clk
+                                                           cycles plus 3 hclk
+                                                           cycles
 Pin to synchronizer in the block       1,176 ps            2,500 ps
 Hold at the pin                        not checked         not checked
 =====================================  ==================  ==================
 
-While the core is in reset and during the sweep that follows it, md_ready
-and cmd_ready are 0, ord_valid and rsp_valid are 0, and no transfer is
-accepted. The sweep clears the shards' rows and the link's OCO groups, and
+The sweep clears the shards' rows and the link's OCO groups, and
 md_ready and cmd_ready rise at most 300 clk cycles after rst_n rises. Core
 registers answer ERROR until the core's ready status has crossed into the
 hclk domain, at most 4 hclk cycles after md_ready rises. After hresetn rises
@@ -530,7 +537,9 @@ The weaknesses that concern integration are listed below.
 * One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes
   of every shard until ord_ready returns.
-* Back-to-back OCO placements are accepted at one in two cycles.
+* Back-to-back OCO placements leave at one in two cycles while the link's
+  control queues have room, and at one in three, the link's ARM rate
+  (Guiyang-STB specification, section 5.3), once they are full.
 * A lifetime's child order can leave after its GROUP_CLOSED while
   ord_ready holds it back, at most four child orders after it, since the
   link holds four decided child orders (Guiyang-STB specification,

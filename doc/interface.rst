@@ -165,8 +165,11 @@ PLACE
   side in stop-price order and allocates a store entry, then answers
   ACCEPTED with the store index. The index is the lowest one that is free,
   so in a shard with no fire or cancel in flight successive placements take
-  0, 1, 2 and so on, and a removed trigger's index is the next one taken. A full row (SLOTS triggers) gives REJECTED
-  with reason ROW_FULL, and a full store (512 triggers) reason STORE_FULL.
+  0, 1, 2 and so on, and a removed trigger's index is the next one taken.
+  A placement refused for a full row holds its entry until its answer
+  leaves the block, so a placement accepted before then can take the next
+  index. A full row (SLOTS triggers) gives REJECTED with reason ROW_FULL,
+  and a full store (512 triggers) reason STORE_FULL.
   Once the sequence counter has reached 2^38 - 1, every placement is
   rejected with reason SEQ_SATURATED until the next core reset, so at most
   2^38 - 1 placements are stamped between two core resets. A placement
@@ -200,7 +203,8 @@ CLOSE
   shard before the CLOSE has been answered. The link then cancels every leg
   of the group that may still rest, waits until each cancel is answered and
   every fire of those legs has been decided, frees the group and answers
-  GROUP_CLOSED. A CLOSE of a free group answers at once. An OCO placement
+  GROUP_CLOSED. A CLOSE of a free group answers at once: at an idle block
+  its GROUP_CLOSED leaves 17 cycles after the CLOSE's transfer. An OCO placement
   that names a group whose CLOSE has not yet been answered waits at the
   top's command head until GROUP_CLOSED, and the commands behind it wait
   too.
@@ -208,6 +212,9 @@ CLOSE
 Requests that meet on one resource resolve as follows.
 
 * Two commands on the same instrument take effect in acceptance order.
+  A shard applies its commands in acceptance order, and its updates in
+  acceptance order; only a command and an update can take effect in either
+  order.
 * Between a command and an update of the same instrument the order is free,
   and the response tells which came first. CANCELLED means the trigger was
   removed before any update fired it. NOT_FOUND means it had fired or was
@@ -230,7 +237,9 @@ Bits        Name      Description
 [44:37]     instr     Instrument (every code but GROUP_CLOSED)
 [45]        side      Side (every code but GROUP_CLOSED)
 [49:46]     reason    Reject reason (REJECTED)
-[59:50]     group     OCO group (OCO legs and GROUP_CLOSED)
+[59:50]     group     OCO group: ACCEPTED, REJECTED, CANCELLED and
+                      OCO_CANCELLED of an OCO leg, and GROUP_CLOSED; 0 in
+                      every other response
 [63:60]     --        Reserved
 ==========  ========  ======================================================
 
@@ -258,6 +267,9 @@ Reason  Name             Meaning
 3       SEQ_SATURATED    The sequence counter has reached 2^38 - 1
 4       BAD_COMMAND      Unknown opcode
 ======  ===============  ===================================================
+
+A top reject (SEQ_SATURATED, BAD_COMMAND) carries the command's own instr
+and side fields, whatever its opcode.
 
 The top merges responses in two steps, each in order of arrival. The
 responses of u_shard1, u_shard3 and the link are merged east of the link
@@ -290,7 +302,7 @@ Bits        Name      Description
 [53:34]     limit     Limit price (0 for a market order)
 [77:54]     qty       Quantity
 [115:78]    seq       Placement sequence
-[126:116]   trig      Trigger id: shard (2 bits) and store index (9 bits)
+[126:116]   trig      Trigger id: [126:125] shard, [124:116] store index
 [127]       --        Reserved
 ==========  ========  ======================================================
 
@@ -315,7 +327,12 @@ The group is free after reset. The first leg's ARM makes it ARMED. The
 first fire of either leg releases the group and gives a child order. From
 then on the group is RELEASED: a fire of the other leg is suppressed, a
 resting other leg is cancelled, and so is a leg of either number placed
-later. Each suppressed or cancelled leg gets one OCO_CANCELLED response.
+later. At an idle block with rsp_ready at 1, the resting other leg's
+OCO_CANCELLED leaves within 48 cycles of the releasing child order: the
+owed-cancel scan reaches the group's block of 32 groups within 32 cycles,
+and the cancel, its removal in the shard and the response take 16 more.
+Other groups that owe cancels, a full cancel window or a busy link bank
+delay it further, and a fire of that leg meanwhile is suppressed. Each suppressed or cancelled leg gets one OCO_CANCELLED response.
 Cancelling a leg by CANCEL, or a rejected placement, does not end or free
 the group, so a replaced leg stays bound to the group's released state.
 
@@ -326,7 +343,13 @@ The following hold for any order and timing of commands:
   those legs has been decided. A child order that was released before the
   CLOSE finished can still wait for ``ord_ready`` and leave later, and an
   OCO_CANCELLED of a leg on another partition can reach the client after
-  GROUP_CLOSED, since the order between partitions is free.
+  GROUP_CLOSED, since the order between partitions is free. Such an
+  OCO_CANCELLED is the link's answer to a suppressed fire, and it leaves
+  at most six link responses after the GROUP_CLOSED, since the link's two
+  response queues of four take turns. With rsp_ready at 1 and no shard
+  response competing, the link's responses leave at three in five cycles
+  or faster (section 5), so it follows within 12 cycles; each shard
+  response that reaches a merge ahead of it adds a cycle.
 * Every CLOSE gets GROUP_CLOSED while ``ord_ready`` and ``rsp_ready``
   return to 1, unless a core reset ends it first.
 
@@ -366,12 +389,14 @@ Offset   Name         Access  Description
 0x20     S0_UPDATES   RO      Updates accepted for shard 0
 0x24     S0_FIRES     RO      Child orders sent from shard 0
 0x28     S0_OCO       RO      OCO_CANCELLED responses for shard 0
-0x2C     S0_REJECTS   RO      REJECTED responses for shard 0
+0x2C     S0_REJECTS   RO      REJECTED responses whose instr is in shard
+                              0, top rejects included
 0x30     S1_...       RO      Shard 1, as 0x20 to 0x2C
 0x40     S2_...       RO      Shard 2
 0x50     S3_...       RO      Shard 3
 =======  ===========  ======  ==============================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
 Writes to read-only registers are ignored and end OKAY. Counters are 32
 bits and wrap. Sequence saturation (STATUS bit 1) holds until the next core
 reset, even if SEQ_LO is written. Core reset clears the counters and the
@@ -384,27 +409,32 @@ written value.
 9  Resets and sweep
 ===================
 
-``rst_n`` and ``hresetn`` are each at least 8 cycles of their own clock.
-``rst_n`` resets the core domain only and ``hresetn`` the AHB bus half only.
-Each passes a two-stage synchronizer, so the block enters and leaves a reset
-at the third rising edge of that domain's clock after the pin changes. From
-then on, while the core is in reset and during the sweep that follows it,
-md_ready and cmd_ready are 0, ord_valid and rsp_valid are 0 from the next
-edge on, and no transfer is accepted.
+``rst_n`` is held for at least 8 cycles of clk. ``hresetn`` is held for at
+least 8 cycles of hclk and at least 3 clk cycles plus 3 hclk cycles (127.5
+ns with clk at 40 ns), so that a request cut by the reset has been served
+or dropped, and its acknowledge has fallen, before the bus half leaves
+reset. ``rst_n`` resets the core domain only and ``hresetn`` the AHB bus
+half only. Each passes a two-stage synchronizer. The bus half enters and
+leaves its reset at the third rising edge of hclk after ``hresetn``
+changes. md_ready and cmd_ready are cleared by the third rising edge of clk
+after rst_n falls, so a transfer can still take place on that edge. The
+rest of the core enters reset at the fourth edge, after which ord_valid and
+rsp_valid are 0, and no transfer takes place until the readies rise after
+the sweep. With test_mode at 1 these are the first and the second edge
+after the pin.
 The sweep clears the shards' rows (64 cycles) and the link's OCO groups (256
 cycles). md_ready and cmd_ready rise at most 300 cycles after rst_n rises.
 Triggers, groups and queued child orders are lost in a core reset.
 
 An AHB reset ends any access in progress on the bus side. A write cut by
 hresetn takes effect completely, with its own address and data, or not at
-all. An access that ends with ERROR has no effect in the core and leaves a
-cut write as it was, even when the cut write reaches the core only after the
-bus half has left its reset. This holds for clk periods up to 40 ns (16
-hclk cycles). During the AHB reset hreadyout is 1 and hresp 0. The slave
+all. An access that ends with ERROR has no effect in the core. During the
+AHB reset hreadyout is 1 and hresp 0. The slave
 takes transfers from the third rising edge of hclk after hresetn rises, and
 the master keeps htrans IDLE until then. Core registers answer ERROR until the
 core's ready status has crossed into the hclk domain, at most 4 hclk cycles
-after md_ready rises.
+after md_ready rises. After hresetn alone, core registers answer from the
+first transfer that the slave takes.
 
 10  Partition ports
 ===================

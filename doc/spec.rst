@@ -285,7 +285,12 @@ group word when that bank is free and sends a cancel for each wanted record
 whose shard has fewer than 4 cancels outstanding, while pending is below 7.
 It clears each record that it cancels and adds the cancel to pending. The
 owed bit is cleared when no wanted record is left. A full cancel channel or
-a busy bank therefore delays only the cancel, never a fire.
+a busy bank therefore delays only the cancel, never a fire. The engine's
+scan copies one block of 32 owed bits a cycle and offers its groups one at
+a time, so at an idle block it reaches a newly owed group within 32 cycles,
+and the resting other leg of a released group gets its OCO_CANCELLED
+within 48 cycles of the releasing child order (Guiyang-STB interface,
+section 7).
 
 A cancel counts as outstanding from its sending until its answer is
 applied, so each shard's cancel-done queue of 4 takes every answer without
@@ -496,9 +501,10 @@ are limited by the link's response rate. An OCO placement to a group in
 that table or in the CLOSE register waits at the command head until no
 entry names the group, each GROUP_CLOSED leaving the block clearing one
 entry of its group. The group is compared from the registered head, so
-every OCO placement spends at least one cycle at the head and back-to-back
-OCO placements leave at one in two cycles. Other commands leave at one a
-cycle.
+every OCO placement spends at least one cycle at the head. Back-to-back OCO
+placements leave at one in two cycles while the link's control queues have
+room, and at one in three, the link's ARM rate (section 5.3), once they are
+full. Other commands leave at one a cycle.
 
 The sequence counter is 38 bits
 and starts at 0 after a core reset. It saturates at ``2^38 - 1``, so at most
@@ -605,10 +611,14 @@ hresetn   The bridge's bus half.            Every core state, triggers,
                                             none.
 ========  ================================  =================================
 
-While rst_n is low and during the sweep after it, md_ready and cmd_ready are
-0, ord_valid and rsp_valid are 0, and no transfer is accepted. Each ready
-output is cleared one stage ahead of the logic that it guards, so no port
-accepts a transfer on the edge where that logic enters reset. A bus access to
+md_ready and cmd_ready are cleared by the third rising edge of clk after
+rst_n falls, so a transfer can still take place on that edge. The rest of
+the core enters reset at the fourth edge, after which ord_valid and
+rsp_valid are 0, and no transfer takes place until the readies rise after
+the sweep. With test_mode at 1 these are the first and the second edge
+after the pin. Each ready output is cleared one stage ahead of the logic
+that it guards, so no port accepts a transfer on the edge where that logic
+enters reset. A bus access to
 a core register that is waiting when the core enters reset, or that starts
 while the core is in reset or sweep, ends with a two-cycle ERROR and has no
 effect. After hresetn rises the slave starts with hreadyout at 1. With both
@@ -617,8 +627,9 @@ resets asserted, both halves are cleared.
 8.2  Minimum length
 -------------------
 
-Each reset must be held for at least 8 cycles of its own clock. The
-following table derives the figure for rst_n, whose chain is the longer.
+rst_n must be held for at least 8 cycles of clk, and hresetn for at least
+8 cycles of hclk and at least 3 clk cycles plus 3 hclk cycles. The
+following table derives the figure for rst_n.
 
 ===================================================  ========
 Step                                                 Cycles
@@ -633,11 +644,16 @@ Minimum length                                       8
 With this length every flip-flop of the core domain is in reset at the same
 time for at least three cycles. A partition's sweep-done flag from before
 the reset has also fallen back at the top before the top's own logic leaves
-reset, so the top never raises a ready on a stale flag. For hresetn, 8
-cycles of hclk are 20 ns. A request cut by the reset is withdrawn, the core
-half lowers its acknowledge and the fall crosses back to the bus half in
-about 8.5 ns (two clk cycles to see the request fall, one to lower the
-acknowledge, two hclk cycles back), so the bus half starts clean.
+reset, so the top never raises a ready on a stale flag.
+
+For hresetn, 8 cycles of hclk are 20 ns, and the bridge's handshake sets
+the second bound. A request that the core half sampled just before it fell
+is served two clk cycles later, and its acknowledge then rises and falls:
+three clk cycles in all, and the hclk synchronizer's cycles for the fall to
+reach the bus half. With hresetn held for 3 clk cycles plus 3 hclk cycles
+(127.5 ns with clk at 40 ns), a request cut by the reset has been served or
+dropped, and its acknowledge has fallen, before the bus half leaves reset,
+so the bus half starts clean.
 
 8.3  Sweep
 ----------

@@ -398,3 +398,4 @@ A record of each run that decided something follows.
    t10_top_closure
    t11_top_channel
    e1_release_1_1
+   q1_document_probes

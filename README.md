@@ -151,8 +151,9 @@ Weaknesses found and listed:
 - One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes
   of every shard until ord_ready returns.
-- An OCO placement spends at least one cycle at the command head, so
-  back-to-back OCO placements are accepted at one in two cycles.
+- Back-to-back OCO placements leave at one in two cycles while the link's
+  control queues have room, and at one in three, the link's ARM rate
+  (specification, section 5.3), once they are full.
 - test_mode stands on the south edge beside the resets it drives, where
   the plan put it on the north edge with the scan ports (run T12).
 - The hand-off's SPEF is one extraction for every corner, since the kit has
