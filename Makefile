@@ -32,8 +32,9 @@ rtl_files = $(shell python3 -c 'import glob, json, sys; \
 
 black_boxes_stb_top := stb_shard stb_link
 views_stb_top       := $(foreach partition,stb_shard stb_link,$(BUILD)/$(partition)/handoff/$(partition).lef \
-                         $(foreach corner,SS TT FF,$(BUILD)/$(partition)/handoff/$(partition)_$(corner).lib))
-hooks_stb_top       := tools/repair.tcl flow/stb_top/extract.tcl
+                         $(foreach corner,SS TT FF,$(BUILD)/$(partition)/handoff/$(partition)_$(corner).lib \
+                           $(BUILD)/$(partition)/handoff/$(partition)_$(corner).clock))
+hooks_stb_top       := tools/repair.tcl flow/stb_top/extract.tcl flow/stb_top/ports.tcl
 clocks_stb_top      := clk hclk
 clocks               = $(or $(clocks_$(1)),clk)
 resets_stb_top      := rst_n:0 hresetn:0

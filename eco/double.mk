@@ -56,7 +56,8 @@ double-synth-top: double-source
 
 REV_VIEWS  := VIEWS_stb_shard=$(REV)/stb_shard/handoff
 REV_TOP_IN := $(BUILD)/stb_top/final/stb_top.odb flow/stb_top/revision.tcl $(LAYOUT_IN_stb_top) \
-              $(foreach corner,SS TT FF,$(REV)/stb_shard/handoff/stb_shard_$(corner).lib) \
+              $(foreach corner,SS TT FF,$(REV)/stb_shard/handoff/stb_shard_$(corner).lib \
+                $(REV)/stb_shard/handoff/stb_shard_$(corner).clock) \
               $(REV)/stb_shard/handoff/stb_shard.lef
 
 double-top: double-shard final-stb_top handoff-stb_link

@@ -189,3 +189,25 @@ if {$corner eq "SS"} {
 
 # One corner a session, so that no view takes another corner's delays
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+
+# The clock tree inside the level: the count of its rising-edge registers on
+# clk and their mean clock latency from the clock port, at this corner. The
+# level above times its inputs against the mean arrival of every register of
+# the block, its partitions' included (flow/stb_top/ports.tcl).
+proc write_clock_summary {path} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    set count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        incr count
+    }
+    set handle [open $path w]
+    puts $handle "# corner registers mean_latency_ps"
+    puts $handle [format "%s %d %.2f" $::corner $count [mean_clock_arrival clk]]
+    close $handle
+    puts "write_clock_summary: [exec cat $path]"
+}
+write_clock_summary $views/${level}_$corner.clock

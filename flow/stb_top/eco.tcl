@@ -7,6 +7,7 @@ source flow/common/stage.tcl
 source tools/repair.tcl
 source flow/common/tree.tcl
 source flow/common/route.tcl
+source flow/stb_top/ports.tcl
 
 set ::clock_tree_built 1
 read_db $build_dir/route/$level.odb
@@ -60,6 +61,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # ----------------------------------------------------------------------------
 
 extract_openroad $build_dir/final/$level.spef
+
+# Inputs on clk against the flat reference (flow/stb_top/ports.tcl)
+hold_inputs_against_block
 puts "\n==== $level eco: routed, extracted"
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]

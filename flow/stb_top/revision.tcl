@@ -9,6 +9,7 @@ source flow/common/stage.tcl
 source tools/repair.tcl
 source flow/common/tree.tcl
 source flow/common/route.tcl
+source flow/stb_top/ports.tcl
 
 set ::clock_tree_built 1
 read_db $::env(BASE_DB)
@@ -20,6 +21,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # ----------------------------------------------------------------------------
 
 extract_openroad $build_dir/final/$level.spef
+
+# Inputs on clk against the flat reference (flow/stb_top/ports.tcl)
+hold_inputs_against_block
 puts "\n==== $level revision: base layout, revised views"
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
