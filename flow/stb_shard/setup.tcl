@@ -61,9 +61,11 @@ set place_density 0.60
 set scan_band     4.32
 
 # Spare clusters of 15 cells, about 1% of the final cells, with every
-# register within 25 um of one
+# register within 25 um of one. Clusters go in at 23 um, since registers
+# and the clusters' own cells still move in legalization and the later
+# stages (run C6: 25.1 um at the final shard when they went in at 25).
 set spare_pitch   22.0
-set spare_reach   25.0
+set spare_reach   23.0
 
 # Busiest region for decap: the row compare and write-back
 set busy_modules  {u_pipe.*}
