@@ -21,7 +21,8 @@ working its rules through the pipeline, the index queue, the commands and
 the OCO lifecycle (DT-1 to DT-9), and then by a fresh reviewer given only
 the interface, the specification and the change (DT-10 to DT-15). Release
 1.0 was reviewed for tapeout by reading its flow scripts, integration
-notes and run records (RV-1 to RV-5). Every finding below
+notes and run records (RV-1 to RV-5). A placement test at the ports of
+release 1.1 found ST-1. Every finding below
 has a failing case that was worked through, and every fix is part of the
 plan, the Guiyang-STB interface and the Guiyang-STB specification. Later
 work that changes the architecture is reviewed the same way and added here.
@@ -501,6 +502,16 @@ that last exercised it (the run records list them) and its result.
      - The bound is four, from the link's admission limit (section 5.4),
        and the model checks it.
      - close run, case 14 (reaches four of four; passes)
+   * - ST-1
+     - With entry 511 the only free one, a placement one to three cycles
+       behind a placement refused for a full row found no candidate and an
+       empty free map while the refused placement's entry was on its way
+       back, issued without an entry and was refused STORE_FULL.
+     - Medium
+     - A placement waits at issue while such an entry may be on its way
+       back (section 3.4), in the base and in the revision's patch.
+     - full run, last case (spacings 1 to 4, both revisions; fails at 1
+       to 3 before the change, passes after)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

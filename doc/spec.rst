@@ -203,7 +203,13 @@ placement sequence, and they leave on the fire lane one per cycle.
 
 A placement is inserted into the row of its side and takes a free store
 entry. A full row is rejected with ROW_FULL and a full store with
-STORE_FULL. A client cancel names the instrument, side, store index and
+STORE_FULL. A placement takes its entry at issue, and one refused for a
+full row gives it back from the compare stage, so the entry reaches the
+free map and the allocation candidate about four cycles after that
+placement issued. While such an entry may be on its way back (a placement
+holding an entry in the read or compare stage, or a release in flight), a
+placement that finds no candidate and an empty free map waits at issue,
+so it is refused STORE_FULL only when all 512 entries are in use. A client cancel names the instrument, side, store index and
 client handle. It removes the trigger only if a valid slot of that row and
 side holds that index and the store entry holds that handle. Otherwise it
 answers NOT_FOUND, so a late cancel never removes another client's trigger
@@ -814,8 +820,10 @@ AHB port registers in the top.
 Every level carries spare cells for metal-only changes. They stand in
 clusters of one mix, which is given in the following table, on a square
 grid (22 um in the shard, 20 um in the link, 40 um at the top), and
-clusters are added until every register of the level lies within 25 um of
-one. At the top the grid points fall in the channels and margins where the
+clusters are added at placement until every register of the level lies
+within 25 um of one (23 um in the shard, whose registers and clusters move
+up to 2 um in the later stages), so that every register stays within 25 um
+of a cluster in the final layout. At the top the grid points fall in the channels and margins where the
 top's own logic sits. The spares are about 1% of a partition's cells.
 
 =====================  =======  ========================================
