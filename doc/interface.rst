@@ -391,9 +391,9 @@ Offset   Name         Access  Description
 0x28     S0_OCO       RO      OCO_CANCELLED responses for shard 0
 0x2C     S0_REJECTS   RO      REJECTED responses whose instr is in shard
                               0, top rejects included
-0x30     S1_...       RO      Shard 1, as 0x20 to 0x2C
-0x40     S2_...       RO      Shard 2
-0x50     S3_...       RO      Shard 3
+0x30     S1\_...      RO      Shard 1, as 0x20 to 0x2C
+0x40     S2\_...      RO      Shard 2
+0x50     S3\_...      RO      Shard 3
 =======  ===========  ======  ==============================================
 
 Bits that the table does not list read 0, and writes to them are ignored.

@@ -119,7 +119,8 @@ on hold at the top's input ports: -1.9 ps at one end in the base
 (ord_ready to u_regs.order_taken) and -16.4 ps at 44 ends in the revision,
 whose top ECO added 501 hold buffers. Sign-off of the tops on the
 partitions' timing views reads +1.03 and +1.02 ps. Across the blocks'
-edges flat hold is +0.8 and +0.6 ps. The cause is not yet analysed.
+edges flat hold is +0.8 and +0.6 ps. The cause, and its fix, are in record
+c7_release_1_1.
 
 Checks seen to fail
 ===================

@@ -16,92 +16,107 @@ estimated wires and ideal clocks; routed figures are sign-off's, from
 extracted parasitics. Overflow is the global router's count of edges over
 capacity. The commit is that of the RTL and scripts the run used.
 
-===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
-Run  Level             Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Area (um2)  Commit
-===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
-S1   stb_shard         synthesis   -38.5     --        --     --        --      9,302       9266774
-P1   stb_shard         placement   +29.7     0         --     --        --      --          (tree)
-P1   stb_link          placement   +20.6     0         --     --        --      --          (tree)
-P1   stb_top           placement   +27.8     0         --     --        --      --          (tree)
-P2   stb_shard         placement   +14.4     0         --     --        --      4,161       9266774
-P2   stb_link          placement   +132.1    0         --     --        --      5,623       9266774
-P2   stb_top           placement   -26.1     -184.2    --     --        --      2,688       9266774
-R3   stb_shard         route       +87.4     0         +4.6   152       0       4,991       (tree)
-L1   stb_link          route       +143.3    0         +5.2   0         0       6,083       (tree)
-T1   stb_top           global rt.  +100.2    0         +5.1   28,977    --      --          (tree)
-R7   stb_shard         sign-off    +114.8    0         +5.1   68        0       4,509       8a3ddc8
-L3   stb_link          sign-off    +188.7    0         +4.4   0         0       6,091       8a3ddc8
-T2   stb_top           global rt.  +154.4    0         +5.1   42,034    --      2,792       8a3ddc8
-T3   stb_top           global rt.  +20.5     --        -63.1  17,962    --      --          09a734a
-T4   stb_top           global rt.  +111.7    --        +5.8   5,723     --      --          c85d574
-R8   stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       67874c3
-L4   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       67874c3
-R10  stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       b4fda08
-L6   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       c85d574
-L8   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       72cfcaf
-T5   stb_top           route       --        --        --     508       22,791  --          (tree)
-T6   stb_top           route       +36.0     0         +5.5   --        6       --          (tree)
-T7   stb_top           route       +83.9     0         +2.8   1,308     0       3,422       bdb65fb
-R11  stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       437dd0d
-L9   stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
-T8   stb_top           sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
-F1   all               flat        +103.4    0         +4.0   --        --      --          95e80fa
-T9   stb_top           sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
-R12  stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
-L10  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
-R13  stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
-T10d stb_top           route       +48.9     --        +4.2   1,991     65      --          3c24fcf
-T10f stb_top           route       +44.5     --        +4.2   1,962     26      --          3c24fcf
-T11a stb_top           route       +118.0    --        +2.96  1,211     0       --          7666a29
-T12  stb_top           sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
-L11  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
-T13  stb_top           sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
-L12  stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
-T14  stb_top           sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
-C2   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       5550536
-C2   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       5550536
-C2   stb_top           sign-off    +76.2     0         +0.53  --        0       3,355       5550536
-C2   all               flat        +71.8     0         +1.0   --        --      --          5550536
-D1   stb_shard         route       +75.7     --        +4.42  --        0       --          d98689a
-D1   stb_top           ECO         +70.6     --        +1.05  --        --      3,355       d98689a
-T15  stb_top           sign-off    --        --        -4.11  --        --      --          ee78b8c
-T16  stb_top           sign-off    +84.7     0         +1.05  --        --      3,255       029b036
-D3   stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       029b036
-D3   stb_link          sign-off    +154.6    0         +4.9   0         --      6,147       029b036
-D3   stb_top           sign-off    +84.7     0         +1.05  --        --      3,256       029b036
-C3   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       a2505bb
-C3   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
-C3   stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
-C3   all               flat        +85.3     0         +1.0   --        --      --          a2505bb
-D4   stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       1cd967f
-D4   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       1cd967f
-C4   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       e213974
-C4   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       e213974
-C4   stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       e213974
-C4   all               flat        +85.3     0         +1.0   --        --      --          e213974
-C4   stb_shard_double  release     +97.5     0         +4.50  --        0       5,191       e213974
-C4   stb_link_double   release     +154.6    0         +4.9   0         0       6,147       e213974
-C4   stb_top_double    release     +84.7     0         +1.05  --        0       3,256       e213974
-C4   all (revision)    flat        +87.9     0         +1.0   --        --      --          e213974
-E1   stb_shard         checks      +86.5     0         +5.1   --        --      4,632       c8a530e
-E1   stb_link          checks      +165.5    0         +4.7   0         --      6,219       c8a530e
-E1   stb_top           checks      +134.6    0         +0.96  --        --      3,331       c8a530e
-E1   stb_shard_double  checks      +97.0     0         +5.2   --        --      5,189       c8a530e
-E2   stb_top           checks      +165.8    0         +1.06  --        --      3,343       699a357
-C5   stb_shard         sign-off    +86.5     0         +5.1   --        0       4,632       699a357
-C5   stb_link          sign-off    +165.5    0         +4.7   0         0       6,219       699a357
-C5   stb_shard_double  release     +97.0     0         +5.2   --        0       5,189       699a357
-E3   stb_shard         checks      +105.2    0         +5.5   --        --      4,593       f8a6118
-E3   stb_link          checks      +168.5    0         +3.0   0         --      6,187       f8a6118
-E3   stb_top           checks      +125.2    0         +1.03  --        --      3,299       f8a6118
-E3   stb_shard_double  checks      +90.9     0         +5.7   --        --      5,210       f8a6118
-E3   stb_top_double    checks      +125.2    0         +1.02  --        --      3,339       f8a6118
-E3   stb_shard         sign-off    +105.2    0         +5.5   --        0       4,593       4248489
-E3   stb_link          sign-off    +168.5    0         +3.0   0         0       6,187       4248489
-E3   stb_top           sign-off    +125.2    0         +1.03  --        0       3,299       4248489
-E3   all               flat        +96.3     0         -1.9   --        --      --          4248489
-E3   all (revision)    flat        +83.5     0         -16.4  --        --      --          4248489
-===  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
+====  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
+Run   Level             Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Area (um2)  Commit
+====  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
+S1    stb_shard         synthesis   -38.5     --        --     --        --      9,302       9266774
+P1    stb_shard         placement   +29.7     0         --     --        --      --          (tree)
+P1    stb_link          placement   +20.6     0         --     --        --      --          (tree)
+P1    stb_top           placement   +27.8     0         --     --        --      --          (tree)
+P2    stb_shard         placement   +14.4     0         --     --        --      4,161       9266774
+P2    stb_link          placement   +132.1    0         --     --        --      5,623       9266774
+P2    stb_top           placement   -26.1     -184.2    --     --        --      2,688       9266774
+R3    stb_shard         route       +87.4     0         +4.6   152       0       4,991       (tree)
+L1    stb_link          route       +143.3    0         +5.2   0         0       6,083       (tree)
+T1    stb_top           global rt.  +100.2    0         +5.1   28,977    --      --          (tree)
+R7    stb_shard         sign-off    +114.8    0         +5.1   68        0       4,509       8a3ddc8
+L3    stb_link          sign-off    +188.7    0         +4.4   0         0       6,091       8a3ddc8
+T2    stb_top           global rt.  +154.4    0         +5.1   42,034    --      2,792       8a3ddc8
+T3    stb_top           global rt.  +20.5     --        -63.1  17,962    --      --          09a734a
+T4    stb_top           global rt.  +111.7    --        +5.8   5,723     --      --          c85d574
+R8    stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       67874c3
+L4    stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       67874c3
+R10   stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       b4fda08
+L6    stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       c85d574
+L8    stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       72cfcaf
+T5    stb_top           route       --        --        --     508       22,791  --          (tree)
+T6    stb_top           route       +36.0     0         +5.5   --        6       --          (tree)
+T7    stb_top           route       +83.9     0         +2.8   1,308     0       3,422       bdb65fb
+R11   stb_shard         sign-off    +113.2    0         +4.8   72        0       4,473       437dd0d
+L9    stb_link          sign-off    +175.2    0         +3.1   0         0       6,077       437dd0d
+T8    stb_top           sign-off    +153.6    0         +6.9   1,272     0       3,422       95e80fa
+F1    all               flat        +103.4    0         +4.0   --        --      --          95e80fa
+T9    stb_top           sign-off    +147.2    0         +0.07  2,002     --      3,096       (tree)
+R12   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       0ff885b
+L10   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       0ff885b
+R13   stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       effb8db
+T10d  stb_top           route       +48.9     --        +4.2   1,991     65      --          3c24fcf
+T10f  stb_top           route       +44.5     --        +4.2   1,962     26      --          3c24fcf
+T11a  stb_top           route       +118.0    --        +2.96  1,211     0       --          7666a29
+T12   stb_top           sign-off    +124.0    0         +3.2   --        0       3,444       9ad87a2
+L11   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       9ad87a2
+T13   stb_top           sign-off    +43.9     0         +0.51  --        0       3,431       48262b8
+L12   stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       df70f75
+T14   stb_top           sign-off    +76.2     0         +0.53  --        --      3,355       69241ba
+C2    stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       5550536
+C2    stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       5550536
+C2    stb_top           sign-off    +76.2     0         +0.53  --        0       3,355       5550536
+C2    all               flat        +71.8     0         +1.0   --        --      --          5550536
+D1    stb_shard         route       +75.7     --        +4.42  --        0       --          d98689a
+D1    stb_top           ECO         +70.6     --        +1.05  --        --      3,355       d98689a
+T15   stb_top           sign-off    --        --        -4.11  --        --      --          ee78b8c
+T16   stb_top           sign-off    +84.7     0         +1.05  --        --      3,255       029b036
+D3    stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       029b036
+D3    stb_link          sign-off    +154.6    0         +4.9   0         --      6,147       029b036
+D3    stb_top           sign-off    +84.7     0         +1.05  --        --      3,256       029b036
+C3    stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       a2505bb
+C3    stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       a2505bb
+C3    stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       a2505bb
+C3    all               flat        +85.3     0         +1.0   --        --      --          a2505bb
+D4    stb_shard         sign-off    +97.5     0         +4.50  --        0       5,191       1cd967f
+D4    stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       1cd967f
+C4    stb_shard         sign-off    +97.3     0         +5.6   --        0       4,578       e213974
+C4    stb_link          sign-off    +154.6    0         +4.9   0         0       6,147       e213974
+C4    stb_top           sign-off    +84.7     0         +1.05  --        0       3,255       e213974
+C4    all               flat        +85.3     0         +1.0   --        --      --          e213974
+C4    stb_shard_double  release     +97.5     0         +4.50  --        0       5,191       e213974
+C4    stb_link_double   release     +154.6    0         +4.9   0         0       6,147       e213974
+C4    stb_top_double    release     +84.7     0         +1.05  --        0       3,256       e213974
+C4    all (revision)    flat        +87.9     0         +1.0   --        --      --          e213974
+E1    stb_shard         checks      +86.5     0         +5.1   --        --      4,632       c8a530e
+E1    stb_link          checks      +165.5    0         +4.7   0         --      6,219       c8a530e
+E1    stb_top           checks      +134.6    0         +0.96  --        --      3,331       c8a530e
+E1    stb_shard_double  checks      +97.0     0         +5.2   --        --      5,189       c8a530e
+E2    stb_top           checks      +165.8    0         +1.06  --        --      3,343       699a357
+C5    stb_shard         sign-off    +86.5     0         +5.1   --        0       4,632       699a357
+C5    stb_link          sign-off    +165.5    0         +4.7   0         0       6,219       699a357
+C5    stb_shard_double  release     +97.0     0         +5.2   --        0       5,189       699a357
+E3    stb_shard         checks      +105.2    0         +5.5   --        --      4,593       f8a6118
+E3    stb_link          checks      +168.5    0         +3.0   0         --      6,187       f8a6118
+E3    stb_top           checks      +125.2    0         +1.03  --        --      3,299       f8a6118
+E3    stb_shard_double  checks      +90.9     0         +5.7   --        --      5,210       f8a6118
+E3    stb_top_double    checks      +125.2    0         +1.02  --        --      3,339       f8a6118
+E3    stb_shard         sign-off    +105.2    0         +5.5   --        0       4,593       4248489
+E3    stb_link          sign-off    +168.5    0         +3.0   0         0       6,187       4248489
+E3    stb_top           sign-off    +125.2    0         +1.03  --        0       3,299       4248489
+E3    all               flat        +96.3     0         -1.9   --        --      --          4248489
+E3    all (revision)    flat        +83.5     0         -16.4  --        --      --          4248489
+E4    all               flat        +98.6     0         +1.0   --        --      --          bfd7bee
+E4    all (revision)    flat        +72.1     0         +1.0   --        --      --          bfd7bee
+C6    stb_shard         sign-off    +111.4    0         +4.89  --        0       4,599       1161e93
+C6    stb_link          sign-off    +168.5    0         +2.97  0         0       6,187       1161e93
+C6    stb_shard_double  release     +122.4    0         +5.81  --        0       5,266       1161e93
+C6    stb_link_double   release     +168.5    0         +2.97  0         0       6,187       1161e93
+C6    stb_top           sign-off    +89.6     0         +1.04  --        0       3,316       1161e93
+C7    stb_shard         sign-off    +95.6     0         +4.64  --        0       4,594       159a60d
+C7    stb_link          sign-off    +168.5    0         +2.97  0         0       6,187       159a60d
+C7    stb_top           sign-off    +78.1     0         +0.75  --        0       3,310       159a60d
+C7    all               flat        +78.1     0         +0.7   --        --      --          159a60d
+C7    stb_shard_double  release     +106.8    0         +5.17  --        0       5,203       159a60d
+C7    stb_link_double   release     +168.5    0         +2.97  0         0       6,187       159a60d
+C7    stb_top_double    release     +78.1     0         +1.11  --        0       3,319       159a60d
+C7    all (revision)    flat        +78.1     0         +1.1   --        --      --          159a60d
+====  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
 and its area includes the four SRAMs. Runs P1, R3, L1 and T1 used the
@@ -376,9 +391,23 @@ mutants (96.7% and 85%) and coverage (100%), and failed only the record of
 power, since a run without the levels check counts the top's own 6.9 mW
 and not the partitions'. When this was written the revised top had passed
 23 checks with none failed, and the revised partitions' runs had been
-stopped for want of memory. The flat timing check fails on hold at the top's input ports in
-both revisions (stage "flat"), and is not yet analysed. The four-state
-runs and the scan shift of every chain pass on E3's netlists.
+stopped for want of memory. The flat timing check failed on hold at the
+top's input ports in both revisions (stage "flat"). The four-state runs
+and the scan shift of every chain passed on E3's netlists.
+
+E4, C6 and C7 are the runs of the shard's store-entry wait, the top's
+input hold against the block's mean clock arrival and release 1.1's
+sign-off (record c7_release_1_1). E4 is the working build: flat timing
+passes at commit bfd7bee in both revisions. C6 is ``make -k -j3 signoff
+RELEASE=--release`` on a clean clone of commit 1161e93: SIGNOFF PASS for
+the shard, the link and, as release runs, the revised shard and link, and
+for the base top, whose run went on after the make was stopped when the
+floorplan check failed on a shard register 25.1 um from its nearest spare
+cluster; the revised top was not run. C7 is ``make -k -j4
+SIGNOFF_CORES=4 signoff RELEASE=--release`` on a clean clone of commit
+159a60d: SIGNOFF PASS at every level of both revisions, the revision's as
+release runs, and every own check passes. Release 1.1 is declared on it.
+Excerpts are in ``runs/excerpts/*_c7.txt``.
 
 2  Records
 ==========
@@ -399,3 +428,4 @@ A record of each run that decided something follows.
    t11_top_channel
    e1_release_1_1
    q1_document_probes
+   c7_release_1_1

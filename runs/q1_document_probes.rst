@@ -14,22 +14,23 @@ testbench; the probes are not part of the bench and are listed at the end
 of this record. Each probe runs at an idle block with rsp_ready and
 ord_ready at 1, with the reference model checking every response.
 
-========  ==================================================  ==========
-Probe     Measured at the ports                               Cycles
-========  ==================================================  ==========
-probe_a   Child order of a releasing leg (shard 0) to the     17 to 47
+========  ====================================================  ==========
+Probe     Measured at the ports                                 Cycles
+========  ====================================================  ==========
+probe_a   Child order of a releasing leg (shard 0) to the       17 to 47
           OCO_CANCELLED of the other, resting leg (shard 1),
           64 groups spread over the 32 scan blocks, with
           random waits between releases
-probe_e   CLOSE transfer of a free group to its GROUP_CLOSED   17
+probe_e   CLOSE transfer of a free group to its GROUP_CLOSED    17
           (8 groups)
-probe_b   GROUP_CLOSED ahead of an OCO_CANCELLED of its       none seen
-probe_c   lifetime: suppressed fires of 16 to 32 groups in
-probe_d   shards 1 and 3, CLOSEs in both orders and after 0
+probe_b   GROUP_CLOSED ahead of an OCO_CANCELLED of its         none seen
+          lifetime: suppressed fires of 16 to 32 groups in
+          shards 1 and 3, CLOSEs in both orders and after 0
           to 40 cycles, with 0 to 200 placements crowding the
-          east merge, and resting legs firing while their
-          CLOSE's cancels are in flight
-========  ==================================================  ==========
+          east merge (probe_b, probe_c), and resting legs
+          firing while their CLOSE's cancels are in flight
+          (probe_d)
+========  ====================================================  ==========
 
 The spread of probe_a, 30 cycles, is the scan's pass over 32 blocks; the
 interface gives 48 cycles, a pass plus the 16 cycles of the shortest case.
