@@ -21,8 +21,8 @@ working its rules through the pipeline, the index queue, the commands and
 the OCO lifecycle (DT-1 to DT-9), and then by a fresh reviewer given only
 the interface, the specification and the change (DT-10 to DT-15). Release
 1.0 was reviewed for tapeout by reading its flow scripts, integration
-notes and run records (RV-1 to RV-5). A placement test at the ports of
-release 1.1 found ST-1. Every finding below
+notes and run records (RV-1 to RV-5). Placement tests at the ports of
+release 1.1 found ST-1 and ST-2. Every finding below
 has a failing case that was worked through, and every fix is part of the
 plan, the Guiyang-STB interface and the Guiyang-STB specification. Later
 work that changes the architecture is reviewed the same way and added here.
@@ -510,8 +510,19 @@ that last exercised it (the run records list them) and its result.
      - Medium
      - A placement waits at issue while such an entry may be on its way
        back (section 3.4), in the base and in the revision's patch.
-     - full run, last case (spacings 1 to 4, both revisions; fails at 1
-       to 3 before the change, passes after)
+     - full run, case full_row_then_last_entry (spacings 1 to 4, both
+       revisions; fails at 1 to 3 before the change, passes after)
+   * - ST-2
+     - At a full store, a placement one to three cycles behind a CANCEL
+       that removes a trigger of its shard found no candidate and an empty
+       free map while the removed trigger's entry was on its way back,
+       issued without an entry and was refused STORE_FULL.
+     - Medium
+     - A client or link cancel in the read or compare stage also counts
+       as an entry on its way back, so the placement waits at issue
+       (section 3.4), in the base and in the revision's patch.
+     - full run, case cancel_then_last_entry (spacings 1 to 4, both
+       revisions; fails at 1 to 3 before the change, passes after)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.

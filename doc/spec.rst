@@ -203,13 +203,15 @@ placement sequence, and they leave on the fire lane one per cycle.
 
 A placement is inserted into the row of its side and takes a free store
 entry. A full row is rejected with ROW_FULL and a full store with
-STORE_FULL. A placement takes its entry at issue, and one refused for a
-full row gives it back from the compare stage, so the entry reaches the
-free map and the allocation candidate about four cycles after that
-placement issued. While such an entry may be on its way back (a placement
-holding an entry in the read or compare stage, or a release in flight), a
-placement that finds no candidate and an empty free map waits at issue,
-so it is refused STORE_FULL only when all 512 entries are in use. A client cancel names the instrument, side, store index and
+STORE_FULL. A placement takes its entry at issue. One refused for a full
+row gives it back from the compare stage, as does a client or link cancel
+that removes a trigger, so the entry reaches the free map and the
+allocation candidate about four cycles after that command issued. While
+such an entry may be on its way back (a placement holding an entry, or a
+client or link cancel, in the read or compare stage, or a release in
+flight), a placement that finds no candidate and an empty free map waits
+at issue, so it is refused STORE_FULL only when all 512 entries are in
+use. A client cancel names the instrument, side, store index and
 client handle. It removes the trigger only if a valid slot of that row and
 side holds that index and the store entry holds that handle. Otherwise it
 answers NOT_FOUND, so a late cancel never removes another client's trigger

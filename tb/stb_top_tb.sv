@@ -1707,6 +1707,7 @@ module stb_top_tb;
                 fail($sformatf("DR-06: group %0d gave a wrong outcome", 80 + 46 + k / 2));
 
         full_row_then_last_entry();
+        cancel_then_last_entry();
     endtask
 
     // A placement refused for a full row holds its store entry until its
@@ -1749,6 +1750,53 @@ module stb_top_tb;
             if (accepted_index.exists(h_last))
                 cancel_expect(h_last, instr_at(2, 62), 1, RSP_CANCELLED);
             wait_quiet();
+        end
+        foreach (fillers[k])
+            expect_final(fillers[k], RSP_ACCEPTED);
+    endtask
+
+    // A placement accepted after a CANCEL that removes a trigger of its shard
+    // takes effect after that removal, so at a full store it finds the freed
+    // entry and is ACCEPTED with its index (interface sections 4 and 5;
+    // STORE_FULL only with 512 entries in use). From a core reset: 512
+    // triggers in shard 3, four on each side of every row; then, at each
+    // spacing of 1 to 4 cycles, a CANCEL of one buy trigger and a buy
+    // placement on another row, spaced by placements in shard 0.
+    task automatic cancel_then_last_entry();
+        int handles[$], fillers[$], h_cxl, h_new, used;
+        wait_quiet();
+        core_reset();
+        wait_core_live();
+        wait_quiet();
+
+        for (int r = 0; r < 64; r++)
+            for (int side = 0; side < 2; side++)
+                for (int k = 0; k < 4; k++)
+                    handles.push_back(place(instr_at(3, r), side, 0, side == 0 ? 900000 + k : 10 + k));
+        foreach (handles[k])
+            expect_final(handles[k], RSP_ACCEPTED);
+        expect_indices(handles, 0, "512 triggers after a core reset");
+        wait_quiet();
+
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+            h_cxl = handles[4 * spacing * 8 + 1];
+            void'(cancel(h_cxl, instr_at(3, 4 * spacing), 0));
+            for (int k = 1; k < spacing; k++)
+                fillers.push_back(place(instr_at(0, used / SLOTS), 0, 0, 900000 + used++ % SLOTS));
+            h_new = place(instr_at(3, spacing), 0, 0, 900100 + spacing);
+            expect_final(h_cxl, RSP_CANCELLED);
+            expect_final(h_new, RSP_ACCEPTED);
+            if (accepted_index.exists(h_new) && accepted_index[h_new] != accepted_index[h_cxl])
+                fail($sformatf("freed store entry, spacing %0d: took index %0d, expected %0d",
+                               spacing, accepted_index[h_new], accepted_index[h_cxl]));
+            wait_quiet();
+            // a refused placement leaves the freed entry empty: fill it, so
+            // that each spacing starts from a full store
+            if (!accepted_index.exists(h_new)) begin
+                h_new = place(instr_at(3, spacing), 0, 0, 900200 + spacing);
+                expect_final(h_new, RSP_ACCEPTED);
+                wait_quiet();
+            end
         end
         foreach (fillers[k])
             expect_final(fillers[k], RSP_ACCEPTED);

@@ -93,11 +93,15 @@ module stb_shard_pipe #(
     reg          rd_update;
     reg          rd_place;
     reg          rd_alloc;
+    reg          rd_cancel;
+    reg          rd_xcancel;
     reg  [5:0]   rd_row;
     reg          cmp_valid;
     reg          cmp_update;
     reg          cmp_place;
     reg          cmp_alloc;
+    reg          cmp_cancel;
+    reg          cmp_xcancel;
     reg  [5:0]   cmp_row;
 
     // Command head fields
@@ -131,12 +135,15 @@ module stb_shard_pipe #(
     wire         cxl_bank_free   = ~fire_read | (fire_read_bank != cxl_head[15]);
     wire         rsp_open        = (rsp_credits != 3'd0);
     wire         ctl_open        = (ctl_credits != 4'd0) | ~(cmd_cancel | cmd_oco);
-    // A placement refused for a full row gives its entry back from the
-    // compare stage, and the entry reaches the candidate register about four
-    // cycles after that placement issued. While such an entry may be on its
-    // way back, a placement that finds no candidate and an empty free map
-    // waits for it rather than issue without an entry.
-    wire         entry_returning = (rd_place & rd_alloc) | (cmp_place & cmp_alloc) | release_valid;
+    // An entry comes back from the compare stage, through release_valid, when
+    // a placement holding one is refused for a full row or a client or link
+    // cancel removes a trigger; it reaches the candidate register about four
+    // cycles after that command issued. While such an entry may be on its way
+    // back, a placement that finds no candidate and an empty free map waits
+    // for it rather than issue without an entry.
+    wire         entry_returning = (rd_place & rd_alloc) | (cmp_place & cmp_alloc)
+                                 | rd_cancel | rd_xcancel | cmp_cancel | cmp_xcancel
+                                 | release_valid;
     wire         alloc_ready     = cmd_cancel | alloc_valid | (~store_has_free & ~entry_returning);
     wire [2:0]   in_flight       = {2'b00, rd_update} + {2'b00, cmp_update};
     wire         batch_room      = ({1'b0, batch_count} + {1'b0, in_flight}) < 4'd4;
@@ -195,8 +202,6 @@ module stb_shard_pipe #(
     // Row read stage
     // ------------------------------------------------------------------------
 
-    reg          rd_cancel;
-    reg          rd_xcancel;
     reg          rd_side;
     reg          rd_buy_valid;
     reg  [19:0]  rd_buy_price;
@@ -290,8 +295,6 @@ module stb_shard_pipe #(
     // Compare stage registers
     // ------------------------------------------------------------------------
 
-    reg          cmp_cancel;
-    reg          cmp_xcancel;
     reg          cmp_side;
     reg          cmp_buy_valid;
     reg  [19:0]  cmp_buy_price;
