@@ -328,9 +328,13 @@ first fire of either leg releases the group and gives a child order. From
 then on the group is RELEASED: a fire of the other leg is suppressed, a
 resting other leg is cancelled, and so is a leg of either number placed
 later. At an idle block with rsp_ready at 1, the resting other leg's
-OCO_CANCELLED leaves within 48 cycles of the releasing child order: the
-owed-cancel scan reaches the group's block of 32 groups within 32 cycles,
-and the cancel, its removal in the shard and the response take 16 more.
+OCO_CANCELLED leaves within 48 cycles of the releasing child order, or 80
+when both legs are on one shard. The owed-cancel scan reaches the group's
+block of 32 groups within 32 cycles and sends at most one cancel to each
+shard in a visit, in the order leg 0's record, leg 1's record, spare
+record, the winner's own included, so each record ahead of the leg on its
+shard adds a pass of 32 cycles. The cancel, its removal in the shard and
+the response take 16 cycles more.
 Other groups that owe cancels, a full cancel window or a busy link bank
 delay it further, and a fire of that leg meanwhile is suppressed. Each suppressed or cancelled leg gets one OCO_CANCELLED response.
 Cancelling a leg by CANCEL, or a rejected placement, does not end or free

@@ -290,15 +290,16 @@ always wanted.
 
 A cancel engine takes groups whose owed-cancel bit is set. It reads the
 group word when that bank is free and sends a cancel for each wanted record
-whose shard has fewer than 4 cancels outstanding, while pending is below 7.
+whose shard has fewer than 4 cancels outstanding, at most one to each shard
+in a visit (record 0, record 1, then the spare), while pending is below 7.
 It clears each record that it cancels and adds the cancel to pending. The
 owed bit is cleared when no wanted record is left. A full cancel channel or
 a busy bank therefore delays only the cancel, never a fire. The engine's
 scan copies one block of 32 owed bits a cycle and offers its groups one at
 a time, so at an idle block it reaches a newly owed group within 32 cycles,
 and the resting other leg of a released group gets its OCO_CANCELLED
-within 48 cycles of the releasing child order (Guiyang-STB interface,
-section 7).
+within 48 cycles of the releasing child order, or 80 when both legs are on
+one shard (Guiyang-STB interface, section 7).
 
 A cancel counts as outstanding from its sending until its answer is
 applied, so each shard's cancel-done queue of 4 takes every answer without

@@ -428,4 +428,5 @@ A record of each run that decided something follows.
    t11_top_channel
    e1_release_1_1
    q1_document_probes
+   q2_cancel_scan_probe
    c7_release_1_1
