@@ -513,7 +513,7 @@ that last exercised it (the run records list them) and its result.
      - full run, case full_row_then_last_entry (spacings 1 to 4, both
        revisions; fails at 1 to 3 before the change, passes after)
    * - ST-2
-     - At a full store, a placement one to three cycles behind a CANCEL
+     - At a full store, a placement one or two cycles behind a CANCEL
        that removes a trigger of its shard found no candidate and an empty
        free map while the removed trigger's entry was on its way back,
        issued without an entry and was refused STORE_FULL.
@@ -522,7 +522,7 @@ that last exercised it (the run records list them) and its result.
        as an entry on its way back, so the placement waits at issue
        (section 3.4), in the base and in the revision's patch.
      - full run, case cancel_then_last_entry (spacings 1 to 4, both
-       revisions; fails at 1 to 3 before the change, passes after)
+       revisions; fails at 1 and 2 before the change, passes after)
 
 The names in the last column are testbench runs, selected by name as a
 plusarg, the two Murphi models of the OCO protocol, and flow runs.
