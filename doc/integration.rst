@@ -96,15 +96,15 @@ clusters of 15 cells (two inverters, two buffers, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an AO22 that serves as the 2:1 select, two
 flip-flops and a tie-low cell), with every register of the level within
 25 um of a cluster. The clusters of each level are given in the following
-table (run C7).
+table (run C8).
 
 ====================  ========  =====  =================  ====================
 Level                 Clusters  Cells  Share of cells     Farthest register
 ====================  ========  =====  =================  ====================
-stb_shard             18        270    0.98%              22.8 um
-stb_shard, revision   19        285    0.86%              23.0 um
+stb_shard             19        285    1.02%              22.4 um
+stb_shard, revision   20        300    0.88%              22.8 um
 stb_link              28        420    1.14%              16.3 um
-stb_top               27        405    2.11%              23.6 um
+stb_top               26        390    2.03%              24.1 um
 ====================  ========  =====  =================  ====================
 
 The top's own logic lies in narrow channels and margins, so its clusters
@@ -209,24 +209,24 @@ would remove them. The shift mode is given in section 7.
 
 The worst slack of each level at sign-off is given in the following table,
 setup at SS and hold at FF, with extracted wires, from the clean-clone run
-C7, whose runs of the double-trigger revision are release runs.
+C8, whose runs of the double-trigger revision are release runs.
 
 =========================  ==========  ==========  =====  ==================
 Level                      Setup (ps)  Hold (ps)   Run    Verdict
 =========================  ==========  ==========  =====  ==================
-stb_shard                  +95.6       +4.64       C7     SIGNOFF PASS
-stb_link                   +168.5      +2.97       C7     SIGNOFF PASS
-stb_top                    +78.1       +0.75       C7     SIGNOFF PASS
-Flat, all three levels     +78.1       +0.7        C7     Pass
-stb_shard, revision        +106.8      +5.17       C7     SIGNOFF PASS
-stb_link, revision         +168.5      +2.97       C7     SIGNOFF PASS
-stb_top, revision          +78.1       +1.11       C7     SIGNOFF PASS
-Flat, revision             +78.1       +1.1        C7     Pass
+stb_shard                  +106.9      +5.61       C8     SIGNOFF PASS
+stb_link                   +168.5      +2.97       C8     SIGNOFF PASS
+stb_top                    +84.6       +1.07       C8     SIGNOFF PASS
+Flat, all three levels     +93.1       +1.1        C8     Pass
+stb_shard, revision        +101.4      +5.29       C8     SIGNOFF PASS
+stb_link, revision         +168.5      +2.97       C8     SIGNOFF PASS
+stb_top, revision          +85.7       +1.07       C8     SIGNOFF PASS
+Flat, revision             +57.6       +1.1        C8     Pass
 =========================  ==========  ==========  =====  ==================
 
 The flat run times the top with every partition's netlist and wires. Its
-hold across the blocks' edges is +10.5 ps in the base and +3.4 ps in the
-revision; its worst hold end lies in the top's own logic.
+worst hold end, +1.1 ps in both revisions, lies across a block edge, from
+a register of the link to one of the top's (run C8).
 
 4.3  Clock arrival
 ------------------
@@ -237,21 +237,21 @@ clock pin. The chip's registers that face the block must therefore see
 their clock edge at about the block's mean arrival. Otherwise the
 difference is taken from the setup or the hold budget of each port. The
 arrival of the clocks at the block's port registers, their mean as the
-sign-off command reads it on the top's layouts of run C7, is given in the
+sign-off command reads it on the top's layouts of run C8, is given in the
 following table, in ps from the clock pin.
 
 =====  =====  =====  =====
 Clock  SS     TT     FF
 =====  =====  =====  =====
-clk    380.3  282.7  227.1
-hclk   62.2   45.9   36.5
+clk    414.6  310.0  250.5
+hclk   67.0   48.8   38.7
 =====  =====  =====  =====
 
 The partitions' clock pins are reached earlier than the top's registers,
 since each partition's own tree adds its latency inside (run T9 gives the
 split by sink on the earlier RTL). Over every register of the block, the
-partitions' included, the mean clk arrival lies 12.2 ps earlier at SS and
-1.9 ps earlier at FF (the top's ECO estimate, run C7), and flat timing
+partitions' included, the mean clk arrival lies 14.5 ps earlier at SS and
+6.3 ps earlier at FF (the top's ECO estimate, run C8), and flat timing
 counts the port budgets from there. The top's hold repair therefore times
 its inputs on clk against that mean, so that they meet hold both ways.
 
@@ -371,7 +371,7 @@ flip-flop takes its scan input from the previous one's QN. Every stage
 therefore inverts, and a chain of an odd number of flip-flops inverts from
 scan_in to scan_out. The scan shift check of each build lists the length
 and polarity of every chain. A chain holds at most about 700 flip-flops,
-and in the netlists of run C7 the longest held 691. No chain
+and in the netlists of run C8 the longest held 691. No chain
 ends on a synchronizer's first stage.
 
 The block has 73 chains, allocated as the following table gives.
@@ -437,13 +437,13 @@ drops are given in the following table.
 =========  ==============  =======  =====
 Level      Static IR drop  Limit    Run
 =========  ==============  =======  =====
-stb_shard  0.196%          1.5%     C7
-stb_link   0.200%          1.5%     C7
-stb_top    0.972%          1.5%     C7
+stb_shard  0.196%          1.5%     C8
+stb_link   0.200%          1.5%     C8
+stb_top    0.490%          1.5%     C8
 =========  ==============  =======  =====
 
 In the double-trigger revision the shard's drop is 0.196%, the link's
-0.200% and the top's 0.972% (run C7).
+0.200% and the top's 0.494% (run C8).
 
 8.3  Power
 ----------
@@ -455,16 +455,16 @@ following table.
 ==========================  ==========  ============  =====
 Level                       Power (mW)  SRAMs (mW)    Run
 ==========================  ==========  ============  =====
-stb_shard, each             42.1        28            C7
-stb_link                    34.9        20            C7
-Block                       210.4       132           C7
-stb_shard, each, revision   42.2        28            C7
-Block, revision             211.0       132           C7
+stb_shard, each             42.1        28            C8
+stb_link                    34.9        20            C8
+Block                       210.5       132           C8
+stb_shard, each, revision   42.5        28            C8
+Block, revision             211.9       132           C8
 ==========================  ==========  ============  =====
 
 The SRAM column is the estimate included in each figure, which makes about
 two thirds of the block's power an estimate. At the kit's typical 0.7 V
-the block draws about 300 mA in either revision (run C7).
+the block draws about 300 mA in either revision (run C8).
 
 8.4  Decap
 ----------
@@ -475,15 +475,15 @@ and inverters are filled first, then gaps in the level's busiest region
 (the shard's row compare and write-back, the link's admission, the top's
 ingress and router), then half of every other gap of ten sites or more.
 Filler takes the rest. The decap of each level is given in the following
-table as a share of the free row area after global routing (run C7).
+table as a share of the free row area after global routing (run C8).
 
 ====================  ======  =========  ====  =======  =========  =====
 Level                 Cells   Area um2   Tree  Busiest  Elsewhere  All
 ====================  ======  =========  ====  =======  =========  =====
-stb_shard             9,535   1,299.4    1.8%  20.0%    24.7%      46.5%
-stb_shard, revision   7,094   838.0      1.1%  16.2%    21.0%      38.4%
+stb_shard             9,490   1,294.0    2.1%  19.7%    24.9%      46.8%
+stb_shard, revision   6,944   787.3      1.7%  15.4%    20.4%      37.5%
 stb_link              10,307  1,284.4    1.8%  13.6%    25.2%      40.6%
-stb_top               31,817  7,999.5    1.4%  4.3%     45.2%      50.8%
+stb_top               31,776  8,007.5    1.5%  4.5%     45.0%      51.0%
 ====================  ======  =========  ====  =======  =========  =====
 
 The decap cells are locked, and the timing ECOs that follow keep them and
@@ -529,9 +529,9 @@ the Guiyang-STB interface, section 8.
 
 The weaknesses that concern integration are listed below.
 
-* Hold slack is thin at every level, with +4.64 ps in the shard (+5.17 ps
-  in the revision's), +2.97 ps in the link and +0.75 ps in the top, and
-  +0.7 ps flat (run C7).
+* Hold slack is thin at every level, with +5.61 ps in the shard (+5.29 ps
+  in the revision's), +2.97 ps in the link and +1.07 ps in the top, and
+  +1.1 ps flat, across a block edge (run C8).
 * Scan does not test the reset synchronizers' outputs (section 7).
 * One client's duplicate OCO legs can fill the link's replay register and,
   with the cancel window full and ord_ready at 0, stall the control lanes
@@ -560,7 +560,8 @@ The double-trigger revision adds the following.
   row (all 128 over the four shards).
 * The armed state of a flagged trigger reaches no port or register, and
   only a scan shift reads it.
-* The revision's shard has 23.5% more cells after synthesis than the
-  base's, against the 8% that the specification estimated, and fills 55.7%
-  of its outline at placement (run C7). Its row loop keeps +12.8 ps (buy)
-  and +44.9 ps (sell) beyond the base's 150 ps reserve at placement.
+* The revision's shard has 25.5% more cells after synthesis than the
+  base's, against the 8% that the specification estimated, and fills 55.8%
+  of its outline at placement without its spares (run C8). Its row loop
+  keeps +104.0 ps (buy) and +65.5 ps (sell) beyond the base's 150 ps
+  reserve at placement.

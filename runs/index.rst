@@ -116,6 +116,14 @@ C7    stb_shard_double  release     +106.8    0         +5.17  --        0      
 C7    stb_link_double   release     +168.5    0         +2.97  0         0       6,187       159a60d
 C7    stb_top_double    release     +78.1     0         +1.11  --        0       3,319       159a60d
 C7    all (revision)    flat        +78.1     0         +1.1   --        --      --          159a60d
+C8    stb_shard         sign-off    +106.9    0         +5.61  --        0       4,623       99fb3fd
+C8    stb_link          sign-off    +168.5    0         +2.97  0         0       6,187       99fb3fd
+C8    stb_top           sign-off    +84.6     0         +1.07  --        0       3,341       99fb3fd
+C8    all               flat        +93.1     0         +1.1   --        --      --          99fb3fd
+C8    stb_shard_double  release     +101.4    0         +5.29  --        0       5,288       99fb3fd
+C8    stb_link_double   release     +168.5    0         +2.97  0         0       6,187       99fb3fd
+C8    stb_top_double    release     +85.7     0         +1.07  --        0       3,341       99fb3fd
+C8    all (revision)    flat        +57.6     0         +1.1   --        --      --          99fb3fd
 ====  ================  ==========  ========  ========  =====  ========  ======  ==========  =======
 
 Synthesis slack (S1) is the synthesis tool's own estimate before placement,
@@ -409,6 +417,16 @@ SIGNOFF_CORES=4 signoff RELEASE=--release`` on a clean clone of commit
 release runs, and every own check passes. Release 1.1 is declared on it.
 Excerpts are in ``runs/excerpts/*_c7.txt``.
 
+Q2 measured when the resting leg's OCO_CANCELLED leaves, against the
+releasing child order, with a probe of the testbench (record
+q2_cancel_scan_probe). C8 is ``make -k -j4 SIGNOFF_CORES=4 signoff
+RELEASE=--release`` on a clean clone of commit 99fb3fd, whose shard makes a
+placement at a full store wait while a cancel ahead of it frees an entry
+(finding ST-2): SIGNOFF PASS at every level of both revisions, the
+revision's as release runs, and every own check passes, in 4 hours 42
+minutes. Release 1.2 is declared on it (record c8_release_1_2). Excerpts
+are in ``runs/excerpts/*_c8.txt``.
+
 2  Records
 ==========
 
@@ -430,3 +448,4 @@ A record of each run that decided something follows.
    q1_document_probes
    q2_cancel_scan_probe
    c7_release_1_1
+   c8_release_1_2
