@@ -72,6 +72,19 @@ holds 486 HB delay cells in both revisions.
 Excerpts of the six verdicts and of both flat timing runs are in
 `runs/excerpts/*_c8.txt`.
 
+Record and CI
+=============
+
+The record of sign-off figures, `runs/signoff.csv`, was then renewed from
+C8's build with single-check runs of commit 99fb3fd (placement, size,
+routing, slack, constrained and exceptions of all six configurations,
+`signoff run --only ... --record`): each gave the figures of C8's whole
+run, and the shard's cell area, slack and synthesized cells, the revised
+shard's and both tops' moved to them; the link's were unchanged. The
+power figures were not renewed, and C8's record checks had passed against
+the earlier ones. `.ci/run` on a clean clone of commit 99fb3fd with an
+empty home folder, run beside C8, exited 0 after 3,345 s.
+
 Checks seen to fail
 ===================
 
