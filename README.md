@@ -192,7 +192,7 @@ the testbench of the double-trigger revision on its patched RTL.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks above and the revision's bench, 56 minutes (3,345 s) by `.ci/run` on a clean clone of commit 99fb3fd with an empty home folder, beside the release run C8 |
+| `make ci` | The checks above and the revision's bench, 38 minutes (2,270 s) by `.ci/run` on a clean clone of commit 962ee04 with an empty home folder and no other run on the host (56 minutes on commit 99fb3fd beside the release run C8) |
 | `make -k -j3 signoff` | Every level of both revisions from RTL to GDS, a whole sign-off run of each (5 cores each, `SIGNOFF_CORES`) and the own checks, outside CI; `RELEASE=--release` makes the final revision's runs its release runs. Run C8 used `-j4 SIGNOFF_CORES=4`, four runs side by side |
 | `make own-checks`, `make own-checks-double` | Floorplan and scan targets, scan shift, four-state runs and flat timing on the built layouts of each revision |
 | `make double` | The double-trigger revision: patched sources, shard layout on the base floorplan, top ECO |
